@@ -1,0 +1,388 @@
+.. ===========================================================================
+.. interface.rst  Ports, registers and ordering rules
+.. ===========================================================================
+
+=============================================
+Range-Predicate Indexer: Interface Datasheet
+=============================================
+
+The range-predicate indexer (``range_indexer``) takes one market-data event a
+cycle on its west link, looks up each of its eight 32-bit attributes in its own
+lookup bank (``lookup_bank``), and sends the IDs of every matching range
+predicate in event order on its east link. Software loads the tables through a
+register port on the south edge. This document gives everything that is seen
+at the ports and registers of both levels, so that a testbench can be written
+from it alone.
+
+1 Clocks and resets
+===================
+
+The design has two clocks and two resets. The clocks are asynchronous to each
+other.
+
+.. table:: Clocks and resets
+
+   ============== ===== ==================================================
+   Port           Dir   Description
+   ============== ===== ==================================================
+   ``core_clk``   in    Core clock, 1.125 GHz (889 ps); 100 MHz in shift
+   ``mgmt_clk``   in    Management clock, 200 MHz (5 ns); 100 MHz in shift
+   ``core_rst_n`` in    Core reset, active low, asynchronous assertion
+   ``mgmt_rst_n`` in    Management reset, active low, asynchronous assertion
+   ============== ===== ==================================================
+
+Each reset is synchronized inside the top (asynchronous assertion, release two
+edges of its own clock later) and acts on its own domain only. The resets may
+be asserted in any order and at any time, and either may be asserted alone.
+
+1.1 Core reset
+--------------
+
+While the core reset is asserted, and until every bank has finished its
+initialization, the following holds.
+
+* ``ev_ready`` is low, so no event is accepted.
+* ``hit_valid`` is low, and credits on ``hit_credit`` are ignored.
+* A register request is not acknowledged. A request that is pending when the
+  core reset is released is performed after initialization.
+
+The output gating asserts asynchronously, so ``ev_ready`` and ``hit_valid`` are
+already low in the cycle in which the reset arrives. All events in flight, all
+table contents, the lookup enable bit, the credit counter and the sticky
+overflow bit are lost. After the release each bank clears every table entry
+(section 4.4), which takes 256 core cycles plus the synchronizer delay. Once
+the last bank has finished, ``ev_ready`` rises when lookups are enabled, and
+the first register request is taken.
+
+The hit credit counter is zero while the core reset is asserted and counts
+credits from the first cycle after the release, during initialization too.
+The counting stage beyond the hit link must therefore share the core reset.
+
+1.2 Management reset
+--------------------
+
+While the management reset is asserted, ``reg_ack`` is low and ``reg_req`` is
+ignored. The gating of ``reg_ack`` asserts asynchronously. An access that had
+already reached the core domain is completed there without an acknowledge: a
+write is performed, and a read returns nothing. The first request after the
+release is taken normally, even while the abandoned access is still waiting
+for its SRAM cycle. It is then performed after the abandoned one, and its own
+acknowledge and read data are returned. Events and hits are not affected.
+
+2 Top ports
+===========
+
+The top ports are listed below. Every transfer is sampled on the rising edge
+of its clock.
+
+.. table:: Top ports (``range_indexer``)
+
+   ================== ===== ===== ======= ===== =========================================
+   Port               Dir   Width Clock   Edge  Description
+   ================== ===== ===== ======= ===== =========================================
+   ``ev_valid``       in    1     core    west  Event valid
+   ``ev_ready``       out   1     core    west  Event accepted when both are high
+   ``ev_tag``         in    16    core    west  Event tag, returned with its hits
+   ``ev_attr_valid``  in    8     core    west  Attribute i is present
+   ``ev_attr``        in    256   core    west  Attribute i in bits 32i+31 to 32i
+   ``hit_valid``      out   1     core    east  Beat valid
+   ``hit_last``       out   1     core    east  Last beat of its event
+   ``hit_tag``        out   16    core    east  Tag of the beat's event
+   ``hit_count``      out   4     core    east  IDs in the beat, 0 to 8
+   ``hit_id``         out   128   core    east  ID lane j in bits 16j+15 to 16j
+   ``hit_credit``     in    1     core    east  One credit returned per cycle
+   ``reg_req``        in    1     mgmt    south Request, four-phase
+   ``reg_write``      in    1     mgmt    south Write when high, read when low
+   ``reg_addr``       in    16    mgmt    south Word address
+   ``reg_wdata``      in    32    mgmt    south Write data
+   ``reg_ack``        out   1     mgmt    south Acknowledge
+   ``reg_rdata``      out   32    mgmt    south Read data, valid while ``reg_ack`` is high
+   ``scan_enable``    in    1     none    south Scan shift enable
+   ``scan_mode``      in    1     none    south Test mode, bypasses the reset synchronizers
+   ``scan_in``        in    35    chain   south Scan chain inputs
+   ``scan_out``       out   35    chain   south Scan chain outputs
+   ================== ===== ===== ======= ===== =========================================
+
+In functional operation ``scan_enable`` and ``scan_mode`` are held low, and
+``scan_out`` is then of no meaning.
+
+2.1 Event link
+--------------
+
+An event is accepted on a rising edge of ``core_clk`` at which ``ev_valid``
+and ``ev_ready`` are both high. ``ev_ready`` comes from a flop and does not
+depend on ``ev_valid`` in the same cycle. It is high only when all of the
+following hold:
+
+* the lookup enable bit is set and no bank is initializing,
+* every bank's input queue has a free entry,
+* the tag FIFO (32 entries) has a free entry.
+
+An absent attribute (``ev_attr_valid`` bit low) matches no predicate in its
+bank, and its value is ignored. An event with no attribute present still
+produces its beat.
+
+2.2 Hit link
+------------
+
+The hit link sends beats. Every accepted event produces one or more beats, and
+the last carries ``hit_last``. An event with no hits produces exactly one beat,
+with ``hit_count`` zero and ``hit_last`` set. A beat is sent only if it
+carries at least one ID or is its event's last beat. A beat never holds IDs
+of two events. The IDs fill lanes 0 to ``hit_count`` - 1, and the lanes above
+are zero. Beats of different events leave in the order in which the events
+were accepted. Within an event the IDs appear in bank order (bank 0 first),
+and within a bank in the order of section 4.2. Where an event's IDs are cut
+into beats is not specified.
+
+The top holds a credit counter of six bits. A beat is sent only while the
+counter is above zero, and each beat takes one credit. ``hit_credit`` high in
+a cycle returns one credit. A credit that would take the counter past 63 is
+dropped and sets the sticky ``CREDIT_OVERFLOW`` bit of the status register.
+The counter is zero while the core reset is asserted (section 1.1). At one
+event a cycle, a counting stage that returns each credit R cycles after the
+beat's ``hit_valid`` needs at least 3 + R credits in use. ``hit_valid``,
+``hit_last``, ``hit_tag``, ``hit_count`` and ``hit_id`` come from flops at the
+east edge, ``hit_valid`` through the core reset's gate alone.
+
+The counting stage may grant its credits at any time, one per cycle, from the
+first cycle after the core reset's release.
+
+2.3 Register port
+-----------------
+
+The register port uses a four-phase handshake on ``mgmt_clk``. The master
+holds ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable while ``reg_req``
+is high. The top raises ``reg_ack`` when the access has completed, and
+``reg_rdata`` is valid while ``reg_ack`` is high. The master then drops
+``reg_req``, the top drops ``reg_ack`` one or two ``mgmt_clk`` cycles later,
+and the master raises ``reg_req`` again only after ``reg_ack`` has fallen.
+``reg_ack`` and ``reg_rdata`` come from flops. Only one access is outstanding.
+Unmapped reads return zero, and unmapped writes are ignored.
+
+An access to a top register or a flop table is acknowledged within about 16
+``mgmt_clk`` cycles. An access to an SRAM region can wait longer, as section
+4.3 gives.
+
+3 Top registers
+===============
+
+Addresses are 16-bit word addresses. Bits 15 to 12 select the region: 0x0 is
+the top, 0x8 to 0xF are banks 0 to 7, and the other values are unmapped. The
+top registers are listed below. They are never delayed by lookups.
+
+.. table:: Top registers
+
+   ======= ========= ====== ========================================================
+   Address Name      Access Fields
+   ======= ========= ====== ========================================================
+   0x0000  ID        RO     0x5250_4931
+   0x0001  CONTROL   RW     Bit 0 ``LOOKUP_EN``, reset 0; other bits read as zero
+   0x0002  STATUS    RO/W1C Bits 7 to 0 ``PENDING`` (bank b has a posted write);
+                            bits 15 to 8 ``INIT`` (bank b is initializing);
+                            bit 16 ``CREDIT_OVERFLOW``, sticky, cleared by writing 1
+   0x0003  CREDITS   RO     Bits 5 to 0, the hit credit counter
+   ======= ========= ====== ========================================================
+
+A read of STATUS never returns an ``INIT`` bit set, since requests wait for
+initialization. The bits stay in the register for the scan view.
+
+Clearing ``LOOKUP_EN`` drops ``ev_ready`` on the second ``core_clk`` edge
+after the write reaches the core domain. Events already accepted are looked up
+and their hits are sent.
+
+4 Bank tables and accesses
+==========================
+
+4.1 Tree
+--------
+
+Each bank holds a three-level 8-ary boundary tree. The root has seven
+boundaries. Eight second-level nodes and 64 third-level nodes have seven
+boundaries each. At each node the slot taken is the number of its seven
+boundaries that are less than or equal to the key, compared as unsigned
+32-bit values. This is defined for unsorted boundaries too. The root slot r
+selects second-level node r, and its slot s2 selects third-level node
+8r + s2, whose slot is s3.
+
+Every visited slot has a 16-bit list pointer: the ID count n (bits 15 to 8)
+and the base word address (bits 7 to 0). A list of n IDs fills ceil(n/4)
+words of its level's list SRAM from the base, wrapping at 256, with ID k in
+lane k mod 4 of word base + k div 4 (lane 0 in bits 15 to 0). Lanes beyond
+the count are ignored. The root slot r uses root pointer r and list level 1.
+The second-level slot uses second-level pointer 8r + s2 and list level 2. The
+third-level slot uses third-level pointer slot s3 of node 8r + s2 and list
+level 3.
+
+4.2 Hit order in a bank
+-----------------------
+
+An event's hits in one bank are the IDs of its three lists. The lists are
+read in beats. Beat w holds word w of each level's list, for w from 0 to
+W - 1, where W is the largest word count of the three (at least one). The
+IDs of a beat appear in level order (level 1 first) and, within a level, in
+lane order. So with counts of 6, 1 and 0, the order is L1 IDs 0 to 3, L2 ID
+0, then L1 IDs 4 and 5.
+
+4.3 Bank address map
+--------------------
+
+Bank b occupies addresses 0x8000 + 0x1000 b to 0x8FFF + 0x1000 b. Its local
+addresses (bits 11 to 0) are listed below. Every word holds 32 bits, and
+16-bit fields lie in bits 15 to 0 and read their upper bits as zero.
+
+.. table:: Bank address map (local word address)
+
+   =============== ============================================ =======
+   Local address   Contents                                     Kind
+   =============== ============================================ =======
+   0x000 to 0x006  Root boundary k                              flop
+   0x008 to 0x00F  Root pointer r (16 bits)                     flop
+   0x040 to 0x07F  Second-level node r boundary k at 8r + k     flop
+   0x080 to 0x0BF  Second-level pointer 8r + s2 (16 bits)       flop
+   0x200 to 0x3FF  Node SRAM row n, word k at 8n + k            SRAM
+   0x400 to 0x4FF  Pointer SRAM row p, half h at 2p + h         SRAM
+   0x800 to 0x9FF  List level 1 row m, half h at 2m + h         SRAM
+   0xA00 to 0xBFF  List level 2 row m, half h at 2m + h         SRAM
+   0xC00 to 0xDFF  List level 3 row m, half h at 2m + h         SRAM
+   =============== ============================================ =======
+
+Word 7 of a second-level node (local 0x040 + 8r + 7) and word 7 of a node SRAM
+row are unmapped. The node SRAM row n holds third-level node n, with boundary
+k in bits 32k+31 to 32k and bits 255 to 224 zero. The pointer SRAM row p
+holds slots 4(p mod 2) to 4(p mod 2) + 3 of node p div 2, with slot s in lane
+s mod 4. Half 0 of a 64-bit row is bits 31 to 0.
+
+Flop tables are read and written directly. A write takes effect in the cycle
+after the bank receives it.
+
+SRAM rows are written through the bank's staging register of six 32-bit
+words. A write to a lower word (node words 0 to 5, or half 0) fills staging
+word k (0 for half 0) and writes no SRAM. A write to the last used word (node
+word 6, or half 1) writes the whole row in one SRAM cycle, from the staging
+words below it and the write data. The row address of a lower-word write is
+not used. The staging register is shared by all SRAMs of the bank and is not
+cleared by a commit, so software writes every lower word of a row before its
+last word.
+
+A commit is posted. It is acknowledged once it sits in the bank's
+pending-write register, and the bank's ``PENDING`` bit stays set until the
+SRAM has been written. A read of an SRAM row returns that row's word. It is
+acknowledged after its SRAM cycle. Every access to an SRAM region, staging
+words included, waits while its bank has a write pending.
+
+An SRAM access (an update) takes a cycle in which the descent does not use
+that SRAM. In this revision lookups always win, so under sustained traffic an
+update waits until the traffic pauses. Software therefore follows two rules.
+Before it reads an SRAM region, it clears ``LOOKUP_EN``. Before it makes a
+second SRAM access to a bank, it reads that bank's ``PENDING`` bit as clear,
+or clears ``LOOKUP_EN`` first. A master that breaks either rule under
+sustained traffic finds the register port blocked, top registers included,
+until the traffic pauses.
+
+4.4 Initialization
+------------------
+
+After the core reset each bank writes zero to every row of its five SRAMs
+(256 cycles, one row of each SRAM a cycle) and clears its flop tables, so that
+every lookup then returns no hits. The bank's initializing flag is set from
+the reset and falls when the last row has been written.
+
+5 Ordering rules
+================
+
+Wherever two requests can meet on one address or resource, the outcome is
+listed below.
+
+.. table:: Outcomes where requests meet
+
+   ======================================= ===================================================
+   Case                                    Outcome
+   ======================================= ===================================================
+   Flop-table write against a lookup       An event accepted after ``reg_ack`` rises sees the
+                                           new value. Events already accepted see either.
+   Posted SRAM write against a lookup      An event accepted after ``PENDING`` reads clear sees
+                                           the new row. Events in flight see either row.
+   Posted SRAM write against a second      The second access waits until the write is done.
+   access to the same bank                 Accesses to other banks and top registers also
+                                           wait, since one access is outstanding.
+   Two lower-word writes to one word       The later value is used.
+   Register request against initialization The request waits until every bank is initialized.
+   Credit at the limit                     At 63 credits a returned credit is dropped and sets
+                                           ``CREDIT_OVERFLOW``. A beat sent in the same cycle
+                                           takes one credit first, so the counter then stays
+                                           at 63 and nothing is dropped.
+   Core reset alone in mid-traffic         Section 1.1. A register request pending at the
+                                           reset is performed after initialization, even if it
+                                           had been performed before the reset.
+   Management reset alone                  Section 1.2.
+   First access after the core reset       The first event is accepted on the first edge at
+                                           which ``ev_ready`` is high. The first register
+                                           request waits for initialization.
+   First access after the management reset A request raised in the first cycle after the
+                                           release is taken and acknowledged.
+   ``LOOKUP_EN`` cleared under traffic     Accepted events complete. No event is accepted
+                                           once ``ev_ready`` has fallen.
+   ======================================= ===================================================
+
+6 Latency and rate
+==================
+
+With no back-pressure the last beat of an event leaves 14 core cycles after
+the edge at which the event was accepted (limit 16). The sustained rate is
+one event a cycle for events whose lists are one word long, with at most four
+hits in each bank and eight in the event, while credits are available. Each
+extra list word stalls its bank for one cycle, and an event with more than
+eight hits needs one more beat for each further eight.
+
+7 Bank ports
+============
+
+Each bank is a hardened partition with the ports listed below. Every bank
+input and output is registered inside the bank, with only buffers between
+the pin and the flop.
+
+.. table:: Bank ports (``lookup_bank``)
+
+   ==================== ===== ===== ===================================================
+   Port                 Dir   Width Description
+   ==================== ===== ===== ===================================================
+   ``core_clk``         in    1     Core clock
+   ``core_rst_n``       in    1     Synchronized core reset from the top, active low
+   ``lookup_valid``     in    1     Event for the input queue
+   ``lookup_present``   in    1     The attribute is present
+   ``lookup_key``       in    32    Attribute value
+   ``lookup_credit``    out   1     One input queue entry freed
+   ``entry_valid``      out   1     Hit entry valid
+   ``entry_last``       out   1     Last entry of its event
+   ``entry_count``      out   3     IDs in the entry, 0 to 4
+   ``entry_id``         out   64    ID lane j in bits 16j+15 to 16j
+   ``entry_credit``     in    1     One merge buffer entry freed
+   ``bus_req``          in    1     One-cycle request
+   ``bus_write``        in    1     Write when high
+   ``bus_addr``         in    12    Local word address
+   ``bus_wdata``        in    32    Write data
+   ``bus_ack``          out   1     One-cycle acknowledge
+   ``bus_rdata``        out   32    Read data, valid with ``bus_ack``
+   ``bus_pending``      out   1     A posted write is pending
+   ``bus_init``         out   1     The bank is initializing
+   ``scan_enable``      in    1     Scan shift enable
+   ``scan_in``          in    4     Scan chain inputs
+   ``scan_out``         out   4     Scan chain outputs
+   ==================== ===== ===== ===================================================
+
+The top sends one event to every bank on each accepted event, with
+``lookup_present`` from ``ev_attr_valid``. The bank's input queue holds six
+events, and ``lookup_credit`` returns one credit for each event taken from it.
+The bank's output register sends an entry only while its own count of merge
+buffer credits (six after reset) is above zero. Every event gives one or more
+entries, and the last carries ``entry_last``. An event without hits gives one
+entry with a count of zero.
+
+The bus carries one access at a time. ``bus_addr``, ``bus_write`` and
+``bus_wdata`` are valid with ``bus_req``, and the bank answers each request
+with exactly one ``bus_ack`` pulse, a write included. The top sends no request
+while the bank is initializing.
+
+Bank chain c of bank b is top chain 4b + c. Chains 32 and 33 are the top's
+core chains, and chain 34 is its management chain.
