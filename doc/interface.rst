@@ -248,7 +248,8 @@ addresses (bits 11 to 0) are listed below. Every word holds 32 bits, and
    =============== ============================================ =======
 
 Word 7 of a second-level node (local 0x040 + 8r + 7) and word 7 of a node SRAM
-row are unmapped. The node SRAM row n holds third-level node n, with boundary
+row are unmapped. Word 7 of a node SRAM row lies in an SRAM region, so an
+access to it waits for a pending write like any other. The node SRAM row n holds third-level node n, with boundary
 k in bits 32k+31 to 32k and bits 255 to 224 zero. The pointer SRAM row p
 holds slots 4(p mod 2) to 4(p mod 2) + 3 of node p div 2, with slot s in lane
 s mod 4. Half 0 of a 64-bit row is bits 31 to 0.
@@ -374,8 +375,10 @@ the pin and the flop.
 The top sends one event to every bank on each accepted event, with
 ``lookup_present`` from ``ev_attr_valid``. The bank's input queue holds six
 events, and ``lookup_credit`` returns one credit for each event taken from it.
-The bank's output register sends an entry only while its own count of merge
-buffer credits (six after reset) is above zero. Every event gives one or more
+The bank's output register holds a count of merge buffer credits, six after
+reset, so at most six entries are ever outstanding. A credit on
+``entry_credit`` at one edge can release an entry at the next edge but one.
+Lanes of ``entry_id`` above ``entry_count`` are zero. Every event gives one or more
 entries, and the last carries ``entry_last``. An event without hits gives one
 entry with a count of zero.
 
