@@ -55,8 +55,15 @@ the last bank has finished, ``ev_ready`` rises when lookups are enabled, and
 the first register request is taken.
 
 The hit credit counter is zero while the core reset is asserted and counts
-credits from the first cycle after the release, during initialization too.
-The counting stage beyond the hit link must therefore share the core reset.
+credits from the first cycle after the synchronized release, which is the
+third ``core_clk`` edge after ``core_rst_n`` rises, during initialization too.
+The counting stage beyond the hit link must therefore share the core reset
+and synchronize it in the same way, or grant its first credits no earlier
+than that edge.
+
+An access that the core side completed just before the core reset arrived
+can still be acknowledged during the reset, since its done level was already
+on its way to the management side.
 
 1.2 Management reset
 --------------------
@@ -67,7 +74,9 @@ already reached the core domain is completed there without an acknowledge: a
 write is performed, and a read returns nothing. The first request after the
 release is taken normally, even while the abandoned access is still waiting
 for its SRAM cycle. It is then performed after the abandoned one, and its own
-acknowledge and read data are returned. Events and hits are not affected.
+acknowledge and read data are returned. Events and hits are not affected. A
+master that holds ``reg_req`` high across a management reset makes a new
+request at the release, so a write is then performed twice.
 
 2 Top ports
 ===========
@@ -141,9 +150,11 @@ a cycle returns one credit. A credit that would take the counter past 63 is
 dropped and sets the sticky ``CREDIT_OVERFLOW`` bit of the status register.
 The counter is zero while the core reset is asserted (section 1.1). At one
 event a cycle, a counting stage that returns each credit R cycles after the
-beat's ``hit_valid`` needs at least 3 + R credits in use. ``hit_valid``,
+beat's ``hit_valid`` needs at least 4 + R credits in use. ``hit_valid``,
 ``hit_last``, ``hit_tag``, ``hit_count`` and ``hit_id`` come from flops at the
-east edge, ``hit_valid`` through the core reset's gate alone.
+east edge, ``hit_valid`` through the core reset's gate alone. While
+``hit_valid`` is low, ``hit_last`` and ``hit_count`` are zero, and
+``hit_tag`` and ``hit_id`` hold their last values.
 
 The counting stage may grant its credits at any time, one per cycle, from the
 first cycle after the core reset's release.
@@ -157,7 +168,8 @@ is high. The top raises ``reg_ack`` when the access has completed, and
 ``reg_rdata`` is valid while ``reg_ack`` is high. The master then drops
 ``reg_req``, the top drops ``reg_ack`` one or two ``mgmt_clk`` cycles later,
 and the master raises ``reg_req`` again only after ``reg_ack`` has fallen.
-``reg_ack`` and ``reg_rdata`` come from flops. Only one access is outstanding.
+``reg_ack`` and ``reg_rdata`` come from flops. ``reg_rdata`` holds its last
+value while ``reg_ack`` is low, and is zero after a write. Only one access is outstanding.
 Unmapped reads return zero, and unmapped writes are ignored.
 
 An access to a top register or a flop table is acknowledged within about 16
@@ -187,9 +199,10 @@ top registers are listed below. They are never delayed by lookups.
 A read of STATUS never returns an ``INIT`` bit set, since requests wait for
 initialization. The bits stay in the register for the scan view.
 
-Clearing ``LOOKUP_EN`` drops ``ev_ready`` on the second ``core_clk`` edge
-after the write reaches the core domain. Events already accepted are looked up
-and their hits are sent.
+Clearing ``LOOKUP_EN`` drops ``ev_ready`` before the write's ``reg_ack``
+rises. Events already accepted are looked up and their hits are sent. A
+write of 1 to ``CREDIT_OVERFLOW`` in the same cycle as a new dropped credit
+leaves the bit set.
 
 4 Bank tables and accesses
 ==========================
