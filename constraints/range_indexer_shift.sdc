@@ -1,0 +1,65 @@
+# =============================================================================
+# range_indexer_shift.sdc  Indexer top, scan shift mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Shift holds every scan mux on SI and opens every clock gate. Test mode
+# drives the resets straight from their pins, past the synchronizers.
+set_case_analysis 1 [get_ports scan_enable]
+set_case_analysis 1 [get_ports scan_mode]
+
+# -----------------------------------------------------------------------------
+# Variation
+# -----------------------------------------------------------------------------
+source constraints/ocv.sdc
+
+# -----------------------------------------------------------------------------
+# Port electrical
+# -----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set mgmt [at_mean_arrival mgmt_clk]
+
+# Every port takes half the shift period outside. The register port, its
+# reset and scan chain 34 belong to the management clock, the rest to the core
+# clock.
+set mgmt_in  [get_ports {mgmt_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[34]}]
+set mgmt_out [get_ports {reg_ack reg_rdata[*] scan_out[34]}]
+set core_in  {}
+foreach port [all_inputs -no_clocks] {
+    if {[lsearch -exact $mgmt_in $port] < 0} { lappend core_in $port }
+}
+set core_out {}
+foreach port [all_outputs] {
+    if {[lsearch -exact $mgmt_out $port] < 0} { lappend core_out $port }
+}
+
+set_input_delay  {*}$core -max 5000 $core_in
+set_input_delay  {*}$core -min 0    $core_in
+set_output_delay {*}$core -max 5000 $core_out
+set_output_delay {*}$core -min 0    $core_out
+set_input_delay  {*}$mgmt -max 5000 $mgmt_in
+set_input_delay  {*}$mgmt -min 0    $mgmt_in
+set_output_delay {*}$mgmt -max 5000 $mgmt_out
+set_output_delay {*}$mgmt -min 0    $mgmt_out
+
+# -----------------------------------------------------------------------------
+# Clock crossings
+# -----------------------------------------------------------------------------
+source constraints/range_indexer_crossings.sdc

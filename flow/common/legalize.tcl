@@ -1,0 +1,29 @@
+# =============================================================================
+# legalize.tcl  Electrical repair, legal placement and trial routing
+# =============================================================================
+
+source flow/common/setup.tcl
+source flow/common/report.tcl
+
+# -----------------------------------------------------------------------------
+# Repair and legalization
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+flow_report_timing $::flow_reports/legal
+flow_report_area   $::flow_reports/legal_area.txt
+flow_hook after_legalize
+
+flow_hook before_save
+flow_save
+
+# -----------------------------------------------------------------------------
+# Congestion
+# -----------------------------------------------------------------------------
+# A trial global route shows where the channels crowd. It is not kept.
+global_route -allow_congestion -verbose \
+    -congestion_report_file $::flow_reports/legal_congestion.rpt

@@ -1,0 +1,123 @@
+# =============================================================================
+# scan_stitch.tcl  Stitch the scan chains by location
+# =============================================================================
+
+source flow/common/setup.tcl
+
+set block [ord::get_db_block]
+
+# Chain c runs from scan_in[c] to scan_out[c] and holds flops of one clock.
+if {![info exists ::scan_chain_clocks]} {
+    set ::scan_chain_clocks [lrepeat $::scan_chains [get_name [lindex [all_clocks] 0]]]
+}
+# Flops that must not end a chain, such as a synchronizer's first stage.
+if {![info exists ::scan_not_last]} { set ::scan_not_last {} }
+
+# -----------------------------------------------------------------------------
+# Scan flops by clock
+# -----------------------------------------------------------------------------
+proc flop_clock {inst} {
+    set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks]
+    if {[llength $clocks] != 1} { error "scan_stitch: [$inst getName] has [llength $clocks] clocks" }
+    get_name [lindex $clocks 0]
+}
+
+set flops [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend flops [flop_clock $inst] [list $inst $x $y]
+}
+
+# -----------------------------------------------------------------------------
+# Order
+# -----------------------------------------------------------------------------
+# The flops of one clock are cut by x into one strip for each of its chains.
+# A chain runs down the west half of its strip and back up the east half, so
+# that it starts and ends at the north edge, where its pins are.
+proc strip_order {members} {
+    set members [lsort -integer -index 1 $members]
+    set half [expr {[llength $members] / 2}]
+    set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
+    set up   [lsort -integer -index 2 [lrange $members $half end]]
+    concat $down $up
+}
+
+proc not_last {order} {
+    set last [lindex $order end 0]
+    foreach pattern $::scan_not_last {
+        if {[string match $pattern [$last getName]]} {
+            return [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+        }
+    }
+    return $order
+}
+
+set chains {}
+dict for {clock members} $flops {
+    set numbers {}
+    for {set chain 0} {$chain < [llength $::scan_chain_clocks]} {incr chain} {
+        if {[lindex $::scan_chain_clocks $chain] eq $clock} { lappend numbers $chain }
+    }
+    if {![llength $numbers]} { error "scan_stitch: no chain for clock $clock" }
+    set members [lsort -integer -index 1 $members]
+    set count [llength $members]
+    set strips [llength $numbers]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set first [expr {$count * $strip / $strips}]
+        set last  [expr {$count * ($strip + 1) / $strips - 1}]
+        dict set chains [lindex $numbers $strip] [not_last [strip_order [lrange $members $first $last]]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Stitch
+# -----------------------------------------------------------------------------
+# SDFH has QN only, so a chain inverts at every flop.
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan_stitch: no port $name" }
+    return $bterm
+}
+
+set report [open $::flow_reports/scan_chains.txt w]
+puts $report [format "%-6s %-10s %7s  %s" chain clock flops "first .. last"]
+dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
+    set input [port_net "scan_in\[$chain\]"]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $input connect $net
+    }
+    foreach entry $order {
+        set inst [lindex $entry 0]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} { $si disconnect }
+        $si connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+
+    # The scan output was tied low until now.
+    set output [port_net "scan_out\[$chain\]"]
+    set tied [$output getNet]
+    if {$tied ne "NULL"} {
+        $output disconnect
+        set loads [lmap iterm [$tied getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {![llength $loads] && ![llength [$tied getBTerms]]} {
+            foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $tied
+        }
+    }
+    $output connect $net
+
+    set clock [lindex $::scan_chain_clocks $chain]
+    puts $report [format "%-6d %-10s %7d  %s .. %s" $chain $clock [llength $order] \
+        [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+    set listing [open $::flow_reports/scan_chain_$chain.txt w]
+    foreach entry $order { puts $listing [[lindex $entry 0] getName] }
+    close $listing
+}
+close $report
+
+flow_hook before_save
+flow_save

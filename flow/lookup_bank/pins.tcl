@@ -1,0 +1,22 @@
+# =============================================================================
+# pins.tcl  Lookup bank pin placement
+# =============================================================================
+
+# Every pin is on the north edge, which faces the spine. The grid is built
+# first, so that no pin lands on a strap and loses its access (ISPD
+# 2014-2015 placement contest benchmarks, "Benchmark design features").
+# Scan chain c enters and leaves in the c-th quarter of that edge, where its
+# flops are stitched.
+set side [flow_microns [[[ord::get_db_block] getDieArea] dx]]
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match {scan_[io]*} [$bterm getName]]} { lappend ports [$bterm getName] }
+}
+set_io_pin_constraint -region top:* -pin_names $ports
+for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set from [expr {$side * $chain / $::scan_chains}]
+    set to   [expr {$side * ($chain + 1) / $::scan_chains}]
+    set_io_pin_constraint -region [format "top:%.2f-%.2f" $from $to] \
+        -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2

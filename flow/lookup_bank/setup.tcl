@@ -1,0 +1,15 @@
+# =============================================================================
+# setup.tcl  Lookup bank settings shared by its stages
+# =============================================================================
+
+# Bank routes on M1 to M5, so that M6 and up stay free for the top. The
+# floorplan sets them again once it has made the tracks.
+proc flow_layers {} { set_routing_layers -signal M2-M5 -clock M3-M5 }
+if {[llength [[ord::get_db_block] getTrackGrids]]} { flow_layers }
+
+# Scan
+set ::scan_chains 4
+set ::test_ports  {scan_enable}
+
+# Target density of global placement in the free rows.
+set ::place_density 0.60
