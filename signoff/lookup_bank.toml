@@ -34,3 +34,27 @@ sdc  = ["constraints/lookup_bank_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lookup_bank_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every bank port meets a flop inside the bank through buffers alone, and the
+# top spends the rest of the cycle on one flop and up to 500 um of repeated
+# wire, so 65% of the period lies outside the bank.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
