@@ -5,6 +5,7 @@
 module event_input (
   input  logic             core_clk,
   input  logic             rst_n,
+  input  logic             gate_rst_n,
   input  logic             scan_enable,
 
   input  logic             ev_valid,
@@ -82,7 +83,7 @@ module event_input (
   end
 
   // Gated by the reset so that no event is taken on the edge a reset arrives
-  assign ev_ready = ready_q & rst_n;
+  assign ev_ready = ready_q & gate_rst_n;
 
   // ---------------------------------------------------------------------------
   // Input register

@@ -5,6 +5,7 @@
 module hit_output (
   input  logic             core_clk,
   input  logic             rst_n,
+  input  logic             gate_rst_n,
   input  logic             scan_enable,
 
   input  logic             lane_valid,
@@ -91,7 +92,7 @@ module hit_output (
   end
 
   // Gated by the reset so that no beat is seen on the edge a reset arrives
-  assign hit_valid = valid_q & rst_n;
+  assign hit_valid = valid_q & gate_rst_n;
 
   // ---------------------------------------------------------------------------
   // Checks
