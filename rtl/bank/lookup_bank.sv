@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lookup_bank #(
-  parameter int HIT_FIFO_DEPTH = 16
+  parameter int HIT_FIFO_DEPTH = 32
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
