@@ -1,0 +1,32 @@
+.. ===========================================================================
+.. index.rst  Table of flow runs
+.. ===========================================================================
+
+=================
+Range Indexer Runs
+=================
+
+1 Runs
+======
+
+Every run that decided something is listed below with the stage it reached.
+Slacks are at the SS corner (setup) and the worse of SS and FF (hold), with
+OCV and uncertainty in. Area is standard-cell area without macros. Each run
+has a record of its own in this folder.
+
+.. table:: Runs
+
+   === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
+   No. Level         Change                     Stage        WNS ps  TNS ps   Hold ps  Overflow DRC   Cells     Area um2
+   === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
+   1   lookup_bank   first synthesis, FIFO 16   synthesis    -42.1   -162.6   n/a      n/a      n/a   15,415    2,726
+   2   lookup_bank   FIFO 24                    synthesis    -59.0   -5,625   n/a      n/a      n/a   16,763    3,018
+   3   lookup_bank   FIFO 32                    synthesis    -24.6   -1,445   n/a      n/a      n/a   18,577    3,336
+   4   lookup_bank   FIFO 16, first layout      placement    +57.9   0        n/a      0        n/a   n/a       n/a
+   5   lookup_bank   FIFO 32                    placement    +68.1   0        -10.1    0        n/a   20,548    4,109
+   6   lookup_bank   FIFO 32                    clock tree   +41.1   0        +3.8     0        n/a   21,630    4,276
+   === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
+
+Synthesis slacks are the synthesis tool's estimate with ideal clocks and
+wires by fan-out, before any repair. Placement hold is before hold repair.
+No run has been routed yet, so the DRC column is empty.
