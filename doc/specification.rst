@@ -1,0 +1,434 @@
+.. ===========================================================================
+.. specification.rst  Design specification of the range-predicate indexer
+.. ===========================================================================
+
+======================================
+Range-Predicate Indexer: Specification
+======================================
+
+1 Design
+========
+
+The range-predicate indexer matches each market-data event against up to 255
+numeric range predicates per attribute and reports the IDs of every predicate
+that holds. One event carries eight 32-bit attributes. The top level
+(``range_indexer``) sends attribute i to lookup bank i (``lookup_bank``), a
+hardened partition that descends a three-level 8-ary boundary tree and reads
+the predicate IDs on its path from three list memories. The top merges the
+eight banks' hits in event order onto a credit-based link to the
+conjunction-counting stage. A trading NIC carries four indexers, one per feed
+port.
+
+The design is built in ASAP7. The main figures are listed below.
+
+.. table:: Main figures
+
+   =============================== ===========================================
+   Item                            Value
+   =============================== ===========================================
+   Core clock                      1.125 GHz (889 ps) at SS, 0.63 V, 100 C
+   Management clock                200 MHz, asynchronous to the core clock
+   Scan shift                      100 MHz, both clocks
+   Event rate                      one a cycle (one-word lists, at most four
+                                   hits per bank and eight per event)
+   Event to last hit               14 core cycles (limit 16)
+   Banks                           8, each with five SRAM macros
+   Planned cells                   about 23,000 per bank, 13,000 at the top
+   Bank outline                    square at 52% utilization, 126 um in trial
+   Top outline                     2:1, 558 um x 279 um in trial
+   Routing layers                  banks M1 to M5, top M6 and M7, power M8 M9
+   =============================== ===========================================
+
+The ports, registers and ordering rules are given in the interface
+datasheet (Range-Predicate Indexer: Interface Datasheet). This document gives
+the structure behind them.
+
+2 Clocks and resets
+===================
+
+2.1 Clock domains
+-----------------
+
+``core_clk`` clocks the event and hit links, every bank, the merge and the
+core side of the register port. ``mgmt_clk`` clocks only the management side
+of the register port. No other clock, generated clock or virtual clock is
+defined in any mode. The two clocks meet only in the register port's
+crossing (section 4.6).
+
+2.2 Resets
+----------
+
+``core_rst_n`` and ``mgmt_rst_n`` each pass through a reset synchronizer
+(asynchronous assertion, release after two edges of the domain's clock),
+which ``scan_mode`` bypasses. Every other flop has a synchronous reset or
+none, because ASAP7 has no scan flop with an asynchronous reset. The
+synchronized core reset is registered once more in each bank, so a bank
+leaves reset one cycle after the top. Its initializing flag resets to one,
+which keeps the top from sending events or register requests in that cycle.
+
+``ev_ready``, ``hit_valid`` and ``reg_ack`` are each ANDed with their
+domain's synchronized reset. The synchronizer's output falls as soon as the
+reset is asserted, so none of these outputs stays high in the cycle in which
+the reset arrives.
+
+3 Bank
+======
+
+3.1 Tree and storage
+--------------------
+
+The tree has a root of seven boundaries, eight second-level nodes of seven
+boundaries and 64 third-level nodes. The slot rule and the list layout are
+given in the interface datasheet (section 4.1). The storage of one bank is
+listed below.
+
+.. table:: Bank storage
+
+   ======================= ======================== ====================================
+   Table                   Storage                  Contents
+   ======================= ======================== ====================================
+   Root                    flops                    7 boundaries, 8 pointers
+   Second level            flops                    8 nodes of 7 boundaries, 64 pointers
+   Third-level boundaries  ``fakeram7_64x256``      one node a row, bits 255 to 224 zero
+   Third-level pointers    ``fakeram7_128x64``      four slots a row, two rows a node
+   Lists, one per level    ``fakeram_256x64`` x 3   four IDs a row
+   ======================= ======================== ====================================
+
+The flop tables hold 3,168 bits. The five macros cover 4,024 um2.
+
+3.2 Pipeline
+------------
+
+The descent is pipelined as listed below, counted in core cycles from the
+edge at which the top accepts the event (edge 0).
+
+.. table:: Bank pipeline
+
+   ==== =========================================================================
+   Edge Stage
+   ==== =========================================================================
+   1    Input queue write (six entries, credited by the top)
+   2    Root compare, root slot and pointer registered
+   3    Second-level 8:1 node read into seven comparators, node address registered
+   4    Node SRAM read
+   5    Third-level compare, pointer SRAM address registered
+   6    Pointer SRAM read
+   7    Lane select, three list addresses and counts registered
+   8    Three list SRAMs read in parallel
+   9    Compactor writes up to three entries into the hit FIFO
+   10   Bank output register (``entry_`` ports)
+   ==== =========================================================================
+
+Each compare stage counts the boundaries that are less than or equal to the
+key with seven unsigned 32-bit comparators and a population count, so the
+result is defined for unsorted boundaries. The second-level stage is the
+longest path of the bank: an 8:1 read of seven 32-bit boundaries from flops,
+the comparators and the count. The third-level compare starts from the node
+SRAM's read data, which arrives about 240 ps after the clock with the 10%
+derate of its typical-only timing view.
+
+3.3 Lists, compactor and hit FIFO
+---------------------------------
+
+The lane-select stage registers each level's base address and ID count. The
+list stage reads word w of every level's list in the same cycle, so a beat
+holds up to twelve IDs. The compactor packs them in level order into
+ceil(n/4) entries of four IDs, up to three entries a cycle, and marks the
+event's last entry. An event with no hits writes one empty end entry. Each
+list word after the first stalls the bank for one cycle.
+
+The hit FIFO holds ``HIT_FIFO_DEPTH`` entries (16 planned, 8 to 32 allowed).
+The depth sets the hit bursts that the bank absorbs, not the sustained rate.
+Its output register sends an entry only while its count of merge-buffer
+credits is above zero.
+
+3.4 Holds
+---------
+
+The stall is two registers. Each holds its stages in the next cycle, SRAM
+enables included.
+
+.. table:: Holds
+
+   ========== ====================================== ==========================================
+   Hold       Stages held                            Set by
+   ========== ====================================== ==========================================
+   Front      Edges 1 to 7, node and pointer SRAMs   Every stall source: extra list words and
+                                                     every source of the full hold
+   Full       Front stages, list word counter, list  Hit FIFO space below the watermark (and a
+              SRAMs, compactor, FIFO write           forced update in the ECO revision)
+   ========== ====================================== ==========================================
+
+Extra list words set the front hold alone, so the list stage reads word w + 1
+while the stages before it wait. The stage registers are clock-gated by the
+holds, so each hold drives about twenty clock-gate enables rather than 600
+flop enables. An SRAM's read data is unknown in every cycle that is not a
+read, so a held stage keeps the result derived from its SRAM word in a hold
+register loaded in the first held cycle.
+
+3.5 Updates and initialization
+------------------------------
+
+A register-port access to an SRAM (an update) takes a cycle in which the
+descent does not use that SRAM. In the base revision lookups always win.
+Commits are posted into one pending-write register per bank, which holds the
+target SRAM and row, and takes its data from the staging register and the
+last word. Accesses to the SRAM regions wait while a write is pending, so the
+staging register cannot change under a pending write.
+
+After the core reset the bank writes zero to row k of each SRAM in cycle k
+(256 cycles in all) and clears its flop tables.
+
+4 Top
+=====
+
+4.1 Event input
+---------------
+
+The event input register at the west edge accepts an event when ``ev_valid``
+and ``ev_ready`` are both high, writes its tag into the tag FIFO (32 entries)
+and sends attribute i to bank i only. ``ev_ready`` is registered and is high
+only when lookups are enabled, no bank is initializing, every bank's credit
+counter allows one more event, and the tag FIFO has space. Each bank has a
+three-bit credit counter, six after reset, which falls at acceptance and
+rises on edge 4 from the bank's ``lookup_credit``. The tag FIFO is counted
+the same way with 32 credits, returned when its tag is popped on edge 13.
+``ev_ready`` is worked out for both values of ``ev_valid`` ahead of the edge,
+so the late ``ev_valid`` only selects between them. The ``ev_ready`` gate has
+its own reset synchronizer beside the event input register.
+
+4.2 Merge
+---------
+
+Each bank's output register feeds a six-entry merge buffer at the merge point
+in the middle of the spine, with credits back to the bank. The merge takes,
+for the oldest event, at most one entry per bank in bank order. It stops
+after an entry that is not its bank's end entry, at a bank with no entry yet,
+or when the next entry would pass eight IDs. The beat that takes bank 7's end
+entry carries ``hit_last`` and pops the tag FIFO. A beat without IDs leaves
+only as its event's last beat. The merge is two stages: select on edge 12
+and lane multiplexers on edge 13. The select stage keeps a bit for each bank
+that has already given its end entry for the oldest event, and such a bank
+counts as empty. The eight-ID limit is tested on thermometer codes of the
+entry counts, which also give each entry's lane offset. The buffer is popped
+at the select, and its credit returns to the bank from a flop set on edge 13,
+so the bank's counter sees it on edge 14.
+
+4.3 Hit link
+------------
+
+The east output register (edge 14) drives the ``hit_`` ports through the
+reset gate alone, which takes its own reset synchronizer beside the register.
+``hit_credit`` goes straight into a flop at the east edge, and the six-bit
+counter stands beside it. The counter falls by one for each beat loaded into
+the output register and rises by the returned credit. The select stage in
+the spine issues a beat only while the counter plus the credit in the input
+flop exceeds the beats in the select and lane registers (zero to two).
+
+The hit link's credit loop runs from the select (edge 12) through the output
+register (edge 14), the counting stage's R cycles, the credit flop and the
+counter back to the select, so full rate needs 4 + R credits.
+
+4.4 Register port
+-----------------
+
+The management side registers ``reg_req``, captures the address, write flag
+and data into holding flops when it passes a request to the core side, and
+passes a new request only after the synchronized done has fallen. The request
+level crosses through a two-flop synchronizer. The core side accepts a
+request only when it is idle with done low, and captures the held address and
+data at that moment, so the crossing is qualified by the synchronized
+request. It performs the access on the bank bus or at the top registers,
+holds the read data, and raises done, which crosses back the same way. The
+management side then captures the read data, raises ``reg_ack`` and drops its
+request. If the synchronized request falls before the access completes, the
+access is completed without raising done.
+
+A management reset leaves the core side to finish the abandoned access
+silently. The management side's reset synchronizer releases two ``mgmt_clk``
+cycles (10 ns) after the reset, which exceeds the core side's time to drop a
+done level (about four core cycles), so a new request never sees a stale
+done.
+
+5 Latency and rate
+==================
+
+5.1 Latency
+-----------
+
+The last beat of an event without back-pressure leaves after edge 14, as
+listed below, against the limit of 16 edges.
+
+.. table:: Latency from acceptance
+
+   ======== =========================================
+   Edges    Stage
+   ======== =========================================
+   0        Event input register (acceptance)
+   1 to 10  Bank pipeline (section 3.2)
+   11       Merge buffer write
+   12       Merge select
+   13       Lane multiplexers
+   14       East output register (``hit_valid``)
+   ======== =========================================
+
+5.2 Credit loops
+----------------
+
+Both credit loops at the bank boundary are five edges long, so each buffer
+holds six entries and runs at one event a cycle.
+
+.. table:: Credit loops
+
+   ============== ===================================================== =======
+   Loop           Edges                                                 Entries
+   ============== ===================================================== =======
+   Input queue    top send, queue write, pop, bank credit register,     6
+                  top counter
+   Merge buffer   bank output, buffer write, select, credit register,   6
+                  bank counter
+   ============== ===================================================== =======
+
+6 Test and power modes
+======================
+
+The design has two modes: functional (``func``) and scan shift (``shift``,
+both clocks at 100 MHz). Every flop but the reset synchronizers' is a scan
+flop. Each bank has four chains and the top has two core chains and one
+management chain. No chain mixes clocks, and no chain ends on a
+synchronizer's first stage. Clock gates are instantiated through a wrapper on
+the kit's ICG cell, with ``scan_enable`` on the test enable, so every
+register shifts in ``shift`` mode.
+
+7 Floorplan
+===========
+
+7.1 Bank
+--------
+
+Utilization is standard cells (taps included, fill and decap excluded) plus
+macros over the core area. The bank is square at 52% utilization, and its
+side follows from the final standard-cell area A:
+
+   B = sqrt((4,024 um2 + A) / 0.52)
+
+Scan flops, hold buffers on the 559 SRAM inputs and 8% to 24% growth from the
+scan netlist to routing put A near 4,200 um2, so B is about 126 um. Trial
+runs use 126 um, and the outline is fixed at RTL freeze from the routed bank.
+
+All bank pins lie on the edge that faces the spine, north in the bank's own
+frame. The macros sit along the south and west edges, with their pins on
+their west edge on M4, so only R0 and MY are used. The first placement is
+listed below.
+
+.. table:: Bank macro placement
+
+   ===================== =============== =========== ============================ ===================
+   Macro                 Size (um)       Orientation Position                     Pins face
+   ===================== =============== =========== ============================ ===================
+   Node SRAM 64x256      33.25 x 46.80   MY          West edge, south corner      Channel C1
+   Pointer SRAM 128x64   16.72 x 21.60   MY          West edge, above node SRAM   North logic near C1
+   List SRAM level 1     16.72 x 42.00   R0          South edge, east of C1       C1
+   List SRAM level 2     16.72 x 42.00   MY          Back to back with level 1    Channel C2
+   List SRAM level 3     16.72 x 42.00   R0          South-east corner            C2
+   ===================== =============== =========== ============================ ===================
+
+The macros along the south edge take 33.25 + 3 x 16.72 = 83.41 um, so the
+two channels share B - 83.41 um (about 43 um at 126 um): C1 about 23 um and
+C2 about 20 um. The third-level comparators, the node staging register and
+the node hold register sit in C1 beside the node SRAM's pins. The root and
+second-level tables, the compactor, the hit FIFO and the register-bus logic
+sit in the north part. Placement density within 10 um of each SRAM's enable
+and address pins is kept low, so that the ECO can place there.
+
+7.2 Top
+-------
+
+The top is 2:1 with the banks in two rows of four. Its width is
+4B + 3c + 2e and its height 2B + s + 2m, where c is the channel between
+banks (at most 10 um), e the west and east bands, s the spine and m the north
+and south margins. A 2:1 outline then gives
+
+   s = 1.5c + e - 2m
+
+whatever B is. With B = 126 um, c = 10 um, e = 12 um and m = 4 um, the die is
+558 um x 279 um and the spine is 19 um. The bottom row is placed R0 and the
+top row MX, so every bank's pins face the spine. The west band holds the
+event input register and the tag FIFO, the east band the hit output register
+and the credit counter. The spine holds the merge buffers, the merge and the
+register bus. Register and scan pins sit on the south edge near the middle
+channel.
+
+8 Power
+=======
+
+Banks route on M1 to M5 and have their supply pins on M5. The top routes
+signals on M6 and M7 and carries power on M8 and M9. Its M8 straps cross the
+banks at a pitch of 10 um or less, with a via stack at every crossing of a
+bank M5 strap. The static IR drop limit of 2% per rail is shared as 0.5%
+inside a bank and 1.5% at the top, since their drops add. The bank's drop is
+computed with its feed points at the top's via-stack landings, so the M5
+segments between them count in the bank's share. The top's drop is computed
+from bump feed points at a pitch of 45 um or less. SRAM power for IR is
+5 mW per 64x256 and per 256x64 and 2 mW per 128x64.
+
+9 Timing budgets
+================
+
+Every bank port is registered inside the bank, with only buffers between the
+pin and the flop, so the boundary budgets split each period between the two
+levels. The longest top wires (west band to banks 3 and 7, about 500 um, and
+bank to merge point) are budgeted at one cycle each with repeaters. The top's
+port budgets are listed below. Budgets count from the mean clock arrival at
+the port registers.
+
+.. table:: Top port budgets
+
+   ============== ====== ======================= =======================
+   Ports          Mode   Input delay             Output delay
+   ============== ====== ======================= =======================
+   ``ev_``        func   355 ps                  355 ps
+   ``hit_``       func   578 ps (``hit_credit``) 578 ps
+   ``reg_``       func   2.5 ns                  2.5 ns
+   all others     both   50% of the period       50% of the period
+   ============== ====== ======================= =======================
+
+The bank's own port budgets follow from the same split. Each bank port meets
+a flop inside the bank through buffers alone, which needs one flop's
+clock-to-output (about 110 ps at SS) or setup (about 35 ps), a pin buffer
+(25 ps to 70 ps) and a few tens of um of wire. The top spends a whole cycle on
+each bank wire: one flop and up to 500 um of repeated wire. The outside part
+of each bank port is therefore 65% of the period (578 ps), which leaves the
+bank 889 - 578 - 27 = 284 ps and splits the spare time about evenly. The
+bank's budgets are listed below. Minimum delays are zero, so the bank closes
+its own input hold.
+
+.. table:: Bank port budgets
+
+   ======================================= ====== ============== ==============
+   Ports                                   Mode   Input delay    Output delay
+   ======================================= ====== ============== ==============
+   ``core_rst_n``, ``lookup_``, ``entry_``, func   578 ps         578 ps
+   ``bus_``
+   ``scan_``                               func   50% of period  50% of period
+   all                                     shift  50% of period  50% of period
+   ======================================= ====== ============== ==============
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5%
+OCV on cells and nets. The SRAMs have a typical view only and are derated
+10%. The hit link leaves 889 - 578 - 27 = 284 ps inside the block, so the
+``hit_`` outputs come from flops at the east edge through the reset gate
+alone, and ``hit_credit`` goes straight into a flop. SLVT is at most 32% of
+the cells at each level.
+
+10 ECO provision
+================
+
+The ECO adds a 4-bit counter per bank. After 16 consecutive cycles in which a
+waiting update lost its SRAM to a lookup, the update takes the next cycle and
+the bank stalls: the front hold for the node and pointer SRAMs, the full hold
+for a list SRAM. It changes the SRAM enable and address selects and the
+inputs of both hold registers. Macros and the clock tree stay as they are, at
+most 300 cells are added or moved per bank, and the new flops join an
+existing clock-gate leaf and scan chain. The base layout keeps the
+low-density area of section 7.1 for it.
