@@ -2,6 +2,21 @@
 # pins.tcl  Lookup bank pin placement
 # =============================================================================
 
+# Supply pins on M5 alone
+# The followpin rails end on the die's west edge where the rows start at
+# x = 0, and the grid builder makes pin shapes of those ends too. The top
+# joins the bank on M5 only, so the shapes on other layers are removed.
+foreach net {VDD VSS} {
+    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M5"} { odb::dbBox_destroy $box }
+            }
+        }
+    }
+}
+
+# Signal pins
 # Every pin is on the north edge, which faces the spine. The grid is built
 # first, so that no pin lands on a strap and loses its access (ISPD
 # 2014-2015 placement contest benchmarks, "Benchmark design features").
