@@ -7,8 +7,49 @@ namespace eval hook {}
 # -----------------------------------------------------------------------------
 # After global placement
 # -----------------------------------------------------------------------------
+# The timing-driven placer of laypnr 0.25 gives some of the buffers that it
+# adds the region of another net's loads: a buffer of the core reset went to
+# the east band while it drives the event reset synchronizer in the west
+# band. A buffer whose loads all lie in one other region leaves its region
+# and is set between its driver and its loads, before the stage is timed.
+proc hook::rehome_buffers {} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || ![string match rebuffer* [$inst getName]]} continue
+        set loads {}
+        set ends {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other getInst] eq $inst} continue
+                if {[$iterm isOutputSignal] && [$other isInputSignal]} { lappend loads [$other getInst] }
+                if {[$iterm isInputSignal] && [$other isOutputSignal]} { lappend ends [$other getInst] }
+            }
+        }
+        set groups [lsort -unique [lmap load $loads { $load getGroup }]]
+        if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL" || [lindex $groups 0] eq $group} continue
+        set x 0
+        set y 0
+        set ends [concat $ends $loads]
+        foreach end $ends {
+            lassign [$end getLocation] end_x end_y
+            incr x $end_x
+            incr y $end_y
+        }
+        $group removeInst $inst
+        $inst setLocation [expr {$x / [llength $ends]}] [expr {$y / [llength $ends]}]
+        incr moved
+    }
+    if {$moved} {
+        puts "hook: $moved placement buffers taken out of a region that their loads are not in"
+        estimate_parasitics -placement
+    }
+}
+
 # Paths within 100 ps of failing, each with its share of logic, wire and skew.
 proc hook::after_place {} {
+    hook::rehome_buffers
     report_failing_paths -format tsv -scene ss -slack_max 100 -max_count 40 \
         -file $::flow_reports/place_near_paths.tsv
 }
