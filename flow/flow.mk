@@ -29,6 +29,7 @@ cell_libs     = $(foreach vt,$(VT_FLAVOURS), \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 CELL_LIBS_SS  = $(strip $(call cell_libs,SS))
+CELL_LIBS_TT  = $(strip $(call cell_libs,TT))
 CELL_LIBS_FF  = $(strip $(call cell_libs,FF))
 CELL_LEFS     = $(LEF_DIR)/asap7_tech_1x_201209.lef \
                 $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
@@ -52,17 +53,26 @@ lookup_bank_MACROS     = fakeram7_64x256 fakeram7_128x64 fakeram_256x64
 lookup_bank_BLACKBOXES =
 lookup_bank_SDC        = constraints/lookup_bank_func.sdc
 
-# The top reads the bank as a black box until the bank's timing views exist.
+# The top is synthesized with the bank as a black box, and its layout reads
+# the bank's own abstract and timing views.
 range_indexer_RTL       ?= $(rtl_packages) \
                            $(filter-out $(rtl_packages),$(wildcard rtl/common/*.sv)) \
                            $(wildcard rtl/top/*.sv) rtl/bank/lookup_bank.sv
 range_indexer_MACROS     =
 range_indexer_BLACKBOXES = lookup_bank
+range_indexer_BLOCKS     = lookup_bank
 range_indexer_SDC        = constraints/range_indexer_func.sdc
 
 macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
-macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef) $(call block_lefs,$(1))
 constraint_files = $(sort $(wildcard constraints/ocv.sdc constraints/$(1)_*.sdc))
+
+# Views of the hardened blocks that a level instantiates, by corner
+VIEW_CORNERS = SS TT FF
+block_lefs   = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/views/$(block).lef)
+block_libs   = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/views/$(block)_$(2).lib)
+block_views  = $(call block_lefs,$(1)) \
+               $(foreach corner,$(VIEW_CORNERS),$(call block_libs,$(1),$(corner)))
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -106,6 +116,8 @@ layout_env = FLOW_BLOCK=$(1) \
 	FLOW_LIBS_SS="$(CELL_LIBS_SS)" \
 	FLOW_LIBS_FF="$(CELL_LIBS_FF)" \
 	FLOW_MACRO_LIBS="$(call macro_libs,$(1))" \
+	FLOW_BLOCK_LIBS_SS="$(call block_libs,$(1),SS)" \
+	FLOW_BLOCK_LIBS_FF="$(call block_libs,$(1),FF)" \
 	FLOW_DONT_USE="$(LAYOUT_DONT_USE)" \
 	FLOW_TAP_CELL=$(TAP_CELL) \
 	FLOW_SDC=$($(1)_SDC)
@@ -117,11 +129,12 @@ layout_scripts = flow/common/setup.tcl flow/common/checks.tcl flow/common/report
 
 # $(1) level, $(2) stage, $(3) script in flow/common, $(4) input
 define layout_stage
-$(BUILD_DIR)/$(1)/$(2).stamp: FORCE | $(4)
+$(BUILD_DIR)/$(1)/$(2).stamp: FORCE | $(4) $(call block_views,$(1))
 	@STAMP_SETTINGS='$$(strip $$(call layout_env,$(1)))' $(STAMP) $$@ \
-	    $(4) $$(call layout_scripts,$(1),$(3)) $$(call constraint_files,$(1)) $(LAYOUT_HOOKS)
+	    $(4) $$(call layout_scripts,$(1),$(3)) $$(call constraint_files,$(1)) $(LAYOUT_HOOKS) \
+	    $(call block_views,$(1))
 
-$(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).stamp | $(4)
+$(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).stamp | $(4) $(call block_views,$(1))
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
 	@echo "layout     $(1) $(2)"
 	@$$(call layout_env,$(1)) FLOW_INPUT=$(4) FLOW_OUTPUT=$$@ \
@@ -146,7 +159,8 @@ $(1)-floorplan: $(BUILD_DIR)/$(1)/2_3_scan.odb
 $(1)-place:     $(BUILD_DIR)/$(1)/3_3_place.odb
 $(1)-legal:     $(BUILD_DIR)/$(1)/3_4_legal.odb
 $(1)-cts:       $(BUILD_DIR)/$(1)/4_1_cts.odb
-$(1)-pictures:  $(BUILD_DIR)/$(1)/2_2_pdn.png $(BUILD_DIR)/$(1)/3_4_legal.png
+$(1)-pictures:  $(BUILD_DIR)/$(1)/2_2_pdn.png $(BUILD_DIR)/$(1)/3_4_legal.png \
+                $(if $($(1)_DETAIL_AREA),$(BUILD_DIR)/$(1)/3_4_legal_detail.png)
 $(1)-vt: $(BUILD_DIR)/$(1)/3_4_legal.odb
 	$(PYTHON) scripts/vt_share.py $(BUILD_DIR)/$(1)/3_4_legal.def
 $(1)-clean:
@@ -161,15 +175,70 @@ $(1)-run:
 endef
 
 # -----------------------------------------------------------------------------
+# Block views
+# -----------------------------------------------------------------------------
+# A hardened block's abstract and its Liberty at each corner come from its
+# clock tree stage, each in a session of its own. The constraints lose their
+# driving cells first, because the clock port's driving cell would otherwise
+# count into every arc of the model.
+view_env = $(call layout_env,$(1)) \
+	FLOW_LIBS_TT="$(CELL_LIBS_TT)" \
+	FLOW_SDC=$(BUILD_DIR)/$(1)/views/$(1)_views.sdc
+
+define view_rules
+$(BUILD_DIR)/$(1)/views/$(1)_views.sdc: $($(1)_SDC)
+	@mkdir -p $$(@D)
+	@sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+
+$(BUILD_DIR)/$(1)/views/views.stamp: FORCE | $(BUILD_DIR)/$(1)/4_1_cts.odb $(BUILD_DIR)/$(1)/views/$(1)_views.sdc
+	@STAMP_SETTINGS='$$(strip $$(call view_env,$(1)))' $(STAMP) $$@ \
+	    $(BUILD_DIR)/$(1)/4_1_cts.odb $(BUILD_DIR)/$(1)/views/$(1)_views.sdc \
+	    flow/common/setup.tcl flow/common/checks.tcl flow/common/views.tcl \
+	    $(wildcard flow/$(1)/setup.tcl) $$(call constraint_files,$(1)) $(LAYOUT_HOOKS)
+
+$(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views/views.stamp
+	@echo "view       $(1) abstract"
+	@$$(call view_env,$(1)) FLOW_CORNERS=ss FLOW_INPUT=$(BUILD_DIR)/$(1)/4_1_cts.odb FLOW_OUTPUT=$$@ \
+	    $(LAYOUT_RUN) flow/common/views.tcl > $(BUILD_DIR)/$(1)/logs/views_lef.log 2>&1 \
+	    || { tail -n 30 $(BUILD_DIR)/$(1)/logs/views_lef.log; exit 1; }
+
+$(BUILD_DIR)/$(1)/views/$(1)_%.lib: $(BUILD_DIR)/$(1)/views/views.stamp
+	@echo "view       $(1) $$*"
+	@$$(call view_env,$(1)) FLOW_CORNERS=$$(call lowercase,$$*) \
+	    FLOW_INPUT=$(BUILD_DIR)/$(1)/4_1_cts.odb FLOW_OUTPUT=$$@ \
+	    $(LAYOUT_RUN) flow/common/views.tcl > $(BUILD_DIR)/$(1)/logs/views_$$*.log 2>&1 \
+	    || { tail -n 30 $(BUILD_DIR)/$(1)/logs/views_$$*.log; exit 1; }
+
+.PHONY: $(1)-views
+$(1)-views: $(BUILD_DIR)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib)
+endef
+
+lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
-# The layout tool draws nothing, so OpenROAD draws the DEF of a stage.
+# The layout tool draws nothing, so OpenROAD draws the DEF of a stage. A
+# level whose cells are too small to see on the whole die also gets a
+# close-up of its $(level)_DETAIL_AREA, x1 y1 x2 y2 in um.
+range_indexer_DETAIL_AREA = 129 115 429 165
+
+picture_level = $(firstword $(subst /, ,$(1)))
+
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb
 	@echo "picture    $*"
-	@FLOW_LEFS="$(CELL_LEFS) $(call macro_lefs,$(firstword $(subst /, ,$*)))" \
+	@FLOW_LEFS="$(CELL_LEFS) $(call macro_lefs,$(call picture_level,$*))" \
 	FLOW_DEF=$(BUILD_DIR)/$*.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	    $(DRAW_TOOL) -no_init -exit flow/common/picture.tcl > $(BUILD_DIR)/$*.png.log 2>&1 \
+	    $(DRAW_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/common/picture.tcl > $(BUILD_DIR)/$*.png.log 2>&1 \
 	    || { tail -n 20 $(BUILD_DIR)/$*.png.log; exit 1; }
+
+$(BUILD_DIR)/%_detail.png: $(BUILD_DIR)/%.odb
+	@echo "picture    $* detail"
+	@FLOW_LEFS="$(CELL_LEFS) $(call macro_lefs,$(call picture_level,$*))" \
+	FLOW_DEF=$(BUILD_DIR)/$*.def FLOW_IMAGE=$@ FLOW_IMAGE_AREA="$($(call picture_level,$*)_DETAIL_AREA)" \
+	QT_QPA_PLATFORM=offscreen \
+	    $(DRAW_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/common/picture.tcl > $(BUILD_DIR)/$*_detail.png.log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/$*_detail.png.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Tool versions
@@ -178,13 +247,10 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb
 tool-versions:
 	@for command in $(TOOL_VERSION_COMMANDS); do $$command 2>&1 | head -n 1; done
 
-FLOW_LEVELS ?= lookup_bank
+FLOW_LEVELS ?= lookup_bank range_indexer
+HARD_BLOCKS ?= lookup_bank
 $(foreach level,$(FLOW_LEVELS),$(eval $(call layout_rules,$(level))))
-
-# The top's layout scripts come later, so it has synthesis alone for now.
-$(eval $(call synth_rules,range_indexer))
-.PHONY: range_indexer-synth
-range_indexer-synth: $(BUILD_DIR)/range_indexer/1_synth.v
+$(foreach block,$(HARD_BLOCKS),$(eval $(call view_rules,$(block))))
 
 .PRECIOUS: $(BUILD_DIR)/%.stamp $(BUILD_DIR)/%.odb $(BUILD_DIR)/%.v
 .PHONY: FORCE

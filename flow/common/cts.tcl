@@ -14,10 +14,13 @@ set block [ord::get_db_block]
 # The tree builder would give the macros a tree of their own, clocked well
 # ahead of the registers, which costs hold buffers on every macro input. Their
 # clock pins are taken off before the tree and hung on a leaf of the
-# register tree after it.
+# register tree after it. Hardened blocks named in cts_tree_blocks stay on
+# the tree, which allows for their own insertion delay.
+if {![info exists ::cts_tree_blocks]} { set ::cts_tree_blocks {} }
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] in $::cts_tree_blocks} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
         if {[$iterm getNet] eq "NULL"} continue

@@ -7,6 +7,7 @@ source flow/common/setup.tcl
 source flow/$::flow_block/pdn.tcl
 pdngen
 global_connect
+if {[info procs ::flow_grid_reports] ne ""} { flow_grid_reports }
 
 source flow/$::flow_block/pins.tcl
 

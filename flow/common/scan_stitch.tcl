@@ -6,12 +6,16 @@ source flow/common/setup.tcl
 
 set block [ord::get_db_block]
 
-# Chain c runs from scan_in[c] to scan_out[c] and holds flops of one clock.
+# Chain c runs from scan_in[f + c] to scan_out[f + c], where f is the first
+# chain of the level, and holds flops of one clock.
 if {![info exists ::scan_chain_clocks]} {
     set ::scan_chain_clocks [lrepeat $::scan_chains [get_name [lindex [all_clocks] 0]]]
 }
+if {![info exists ::scan_first_chain]} { set ::scan_first_chain 0 }
 # Flops that must not end a chain, such as a synchronizer's first stage.
 if {![info exists ::scan_not_last]} { set ::scan_not_last {} }
+# Order within a chain, strips or nearest
+if {![info exists ::scan_order]} { set ::scan_order strips }
 
 # -----------------------------------------------------------------------------
 # Scan flops by clock
@@ -43,6 +47,41 @@ proc strip_order {members} {
     concat $down $up
 }
 
+# Where the flops lie along bands and a spine rather than over a square, a
+# chain takes each next flop nearest to the last, from its input pin on.
+proc nearest_order {members x y} {
+    set order {}
+    while {[llength $members]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach entry $members {
+            set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+            if {$distance < $best_distance} { set best $index; set best_distance $distance }
+            incr index
+        }
+        set next [lindex $members $best]
+        lappend order $next
+        set members [lreplace $members $best $best]
+        lassign $next -> x y
+    }
+    return $order
+}
+
+proc pin_location {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan_stitch: no port $name" }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc chain_order {members chain} {
+    if {$::scan_order eq "nearest"} {
+        return [nearest_order $members {*}[pin_location "scan_in\[[expr {$::scan_first_chain + $chain}]\]"]]
+    }
+    strip_order $members
+}
+
 proc not_last {order} {
     set last [lindex $order end 0]
     foreach pattern $::scan_not_last {
@@ -66,7 +105,8 @@ dict for {clock members} $flops {
     for {set strip 0} {$strip < $strips} {incr strip} {
         set first [expr {$count * $strip / $strips}]
         set last  [expr {$count * ($strip + 1) / $strips - 1}]
-        dict set chains [lindex $numbers $strip] [not_last [strip_order [lrange $members $first $last]]]
+        set chain [lindex $numbers $strip]
+        dict set chains $chain [not_last [chain_order [lrange $members $first $last] $chain]]
     }
 }
 
@@ -83,10 +123,11 @@ proc port_net {name} {
 set report [open $::flow_reports/scan_chains.txt w]
 puts $report [format "%-6s %-10s %7s  %s" chain clock flops "first .. last"]
 dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
-    set input [port_net "scan_in\[$chain\]"]
+    set port [expr {$::scan_first_chain + $chain}]
+    set input [port_net "scan_in\[$port\]"]
     set net [$input getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        set net [odb::dbNet_create $block "scan_in\[$port\]"]
         $input connect $net
     }
     foreach entry $order {
@@ -98,7 +139,7 @@ dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
     }
 
     # The scan output was tied low until now.
-    set output [port_net "scan_out\[$chain\]"]
+    set output [port_net "scan_out\[$port\]"]
     set tied [$output getNet]
     if {$tied ne "NULL"} {
         $output disconnect
@@ -111,9 +152,9 @@ dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
     $output connect $net
 
     set clock [lindex $::scan_chain_clocks $chain]
-    puts $report [format "%-6d %-10s %7d  %s .. %s" $chain $clock [llength $order] \
+    puts $report [format "%-6d %-10s %7d  %s .. %s" $port $clock [llength $order] \
         [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
-    set listing [open $::flow_reports/scan_chain_$chain.txt w]
+    set listing [open $::flow_reports/scan_chain_$port.txt w]
     foreach entry $order { puts $listing [[lindex $entry 0] getName] }
     close $listing
 }

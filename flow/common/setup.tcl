@@ -68,13 +68,15 @@ foreach lef [flow_setting FLOW_LEFS] { read_lef $lef }
 # Timing libraries
 # -----------------------------------------------------------------------------
 # Setup is judged at SS and hold at both corners. The SRAM views are typical
-# only and serve both corners.
-define_corners ss ff
-foreach lib [flow_setting FLOW_LIBS_SS] { read_liberty -corner ss $lib }
-foreach lib [flow_setting FLOW_LIBS_FF] { read_liberty -corner ff $lib }
-foreach lib [flow_setting FLOW_MACRO_LIBS ""] {
-    read_liberty -corner ss $lib
-    read_liberty -corner ff $lib
+# only and serve every corner, while a hardened block has a view per corner.
+# A block's own timing views are written with one corner loaded.
+set ::flow_corners [flow_setting FLOW_CORNERS "ss ff"]
+define_corners {*}$::flow_corners
+foreach corner $::flow_corners {
+    set name [string toupper $corner]
+    foreach lib [flow_setting FLOW_LIBS_$name] { read_liberty -corner $corner $lib }
+    foreach lib [flow_setting FLOW_MACRO_LIBS ""] { read_liberty -corner $corner $lib }
+    foreach lib [flow_setting FLOW_BLOCK_LIBS_$name ""] { read_liberty -corner $corner $lib }
 }
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,160 @@
+# =============================================================================
+# pdn.tcl  Indexer top power grid, M1 to M9
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Top grid
+# -----------------------------------------------------------------------------
+# Rails and M5 straps serve the top's own rows in the bands, channels, spine
+# and margins. The M8 straps run east to west across every bank at a pitch
+# of 10 um per net and the M9 straps north to south, and the M9 straps are
+# the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The default cut pitch breaks the V6 spacing rule in the stacks from M5 to
+# M8, and the cut rule of the layout between M8 and M9, so both are set.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Banks
+# -----------------------------------------------------------------------------
+# A via stack joins every M8 strap to every bank M5 strap of its net that it
+# crosses. The bank's own drop is computed from these landings.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells lookup_bank -halo {0 0 0 0}
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078
+
+# -----------------------------------------------------------------------------
+# Landings on the banks
+# -----------------------------------------------------------------------------
+# Every crossing of an M8 strap with a bank M5 strap of the same net must
+# carry a via stack, since the bank's share of the drop assumes a landing
+# there. The banks are placed R0 or MX, so their vertical straps keep their x.
+proc supply_boxes {net layer} {
+    set boxes {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Heights of the stacks that reach M8, by the x of their centre
+proc stacks_by_x {net} {
+    set stacks {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M8"} continue
+            dict lappend stacks [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    return $stacks
+}
+
+proc bank_straps {inst net} {
+    set left   [lindex [$inst getLocation] 0]
+    set height [[$inst getMaster] getHeight]
+    set straps {}
+    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M5" || [$box yMax] - [$box yMin] < $height / 2} continue
+            lappend straps [expr {$left + ([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    return $straps
+}
+
+proc check_landings {} {
+    set report [open $::flow_reports/bank_landings.txt w]
+    puts $report [format "%-20s %-4s %9s %9s %9s %9s" bank net m5_straps m8_straps crossings stacks]
+    set missing 0
+    foreach net {VDD VSS} {
+        set rails  [supply_boxes $net M8]
+        set stacks [stacks_by_x $net]
+        foreach inst [flow_macros lookup_bank] {
+            set box [$inst getBBox]
+            set crossing {}
+            foreach rail $rails {
+                lassign $rail x1 y1 x2 y2
+                if {$y1 >= [$box yMin] && $y2 <= [$box yMax] && $x1 <= [$box xMin] && $x2 >= [$box xMax]} {
+                    lappend crossing $rail
+                }
+            }
+            set straps [bank_straps $inst $net]
+            set landed 0
+            foreach x $straps {
+                set heights [expr {[dict exists $stacks $x] ? [dict get $stacks $x] : {}}]
+                foreach rail $crossing {
+                    lassign $rail -> y1 -> y2
+                    foreach y $heights {
+                        if {$y >= $y1 && $y <= $y2} { incr landed; break }
+                    }
+                }
+            }
+            set crossings [expr {[llength $straps] * [llength $crossing]}]
+            incr missing [expr {$crossings - $landed}]
+            puts $report [format "%-20s %-4s %9d %9d %9d %9d" [$inst getName] $net \
+                [llength $straps] [llength $crossing] $crossings $landed]
+        }
+    }
+    close $report
+    if {$missing} { error "pdn: $missing crossings of M8 and bank M5 straps have no via stack" }
+}
+
+# -----------------------------------------------------------------------------
+# Bump feed points
+# -----------------------------------------------------------------------------
+# The top's drop is taken from bumps 45 um apart on each rail, the VSS bumps
+# set half a pitch from the VDD bumps in x and y. Each bump feeds the M9
+# strap of its net nearest to it, and the points are written as sources for
+# the drop analysis.
+proc write_feed_points {} {
+    set pitch  45.0
+    set die    [[ord::get_db_block] getDieArea]
+    set width  [flow_microns [$die dx]]
+    set height [flow_microns [$die dy]]
+    set out [open $::flow_reports/feed_points.toml w]
+    puts $out "# Bump feed points on M9, $pitch um apart on each rail"
+    foreach net {VDD VSS} start {0.5 1.0} {
+        set straps [lmap box [supply_boxes $net M9] { flow_microns [expr {([lindex $box 0] + [lindex $box 2]) / 2}] }]
+        set points {}
+        for {set y [expr {$start * $pitch}]} {$y < $height} {set y [expr {$y + $pitch}]} {
+            for {set x [expr {$start * $pitch}]} {$x < $width} {set x [expr {$x + $pitch}]} {
+                set nearest [lindex $straps 0]
+                foreach strap $straps {
+                    if {abs($strap - $x) < abs($nearest - $x)} { set nearest $strap }
+                }
+                lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
+            }
+        }
+        puts $out "sources.$net = \["
+        puts $out "    [join $points ",\n    "],"
+        puts $out "\]"
+        puts [format "feed points: %d on %s, %.0f um apart" [llength $points] $net $pitch]
+    }
+    close $out
+}
+
+proc flow_grid_reports {} {
+    check_landings
+    write_feed_points
+}

@@ -1,0 +1,45 @@
+# =============================================================================
+# pins.tcl  Indexer top pin placement
+# =============================================================================
+
+# The event link enters on the west edge and the hit link leaves on the east
+# edge, beside the bands that hold their registers. The register port, the
+# scan ports, both clocks and the management reset are on the south edge
+# around the middle channel, from where the clock trunk and the register bus
+# reach the middle of the spine in one straight run. The grid is built first,
+# so that no pin lands on a strap.
+set block  [ord::get_db_block]
+set width  [flow_microns [[$block getDieArea] dx]]
+set middle [expr {$width / 2}]
+set reach  30.0
+
+# The core reset gates ev_ready in the west band and hit_valid in the east
+# band within the cycle it arrives. The hit link leaves it 311 ps and the
+# event link 534 ps, so its pin stands on the south edge three quarters of
+# the way east, where both gates are within reach.
+set reset_at [expr {0.75 * $width}]
+
+set west {}
+set east {}
+set south {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {[string match ev_* $name]} {
+        lappend west $name
+    } elseif {[string match hit_* $name]} {
+        lappend east $name
+    } elseif {$name ne "core_rst_n"} {
+        lappend south $name
+    }
+}
+
+set_io_pin_constraint -region left:*  -pin_names $west
+set_io_pin_constraint -region right:* -pin_names $east
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$middle - $reach}] [expr {$middle + $reach}]] \
+    -pin_names $south
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$reset_at - 5}] [expr {$reset_at + 5}]] \
+    -pin_names core_rst_n
+place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 5
+
+puts [format "pins: %d west, %d east, %d south" [llength $west] [llength $east] [llength $south]]

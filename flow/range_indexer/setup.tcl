@@ -1,0 +1,30 @@
+# =============================================================================
+# setup.tcl  Indexer top settings shared by its stages
+# =============================================================================
+
+# The top's cells reach their pins on the lower layers in the bands, channels
+# and spine, while above the banks only M6 and M7 are open to its signals.
+# M8 and M9 carry power. The floorplan sets the layers again once it has made
+# the tracks.
+proc flow_layers {} { set_routing_layers -signal M2-M7 -clock M4-M7 }
+if {[llength [[ord::get_db_block] getTrackGrids]]} { flow_layers }
+
+# Long top wires run on M6 and M7, so their estimate takes those layers'
+# values rather than the average over M2 to M7.
+set_wire_rc -signal -layers {M6 M7}
+
+# Scan
+# The bank's own flow frees scan_enable, but at the top its tree reaches
+# every register and would be timed at the core period, which shift never
+# runs at. It stays held here, as in functional sign-off, and the scan inputs
+# of the registers keep their hold checks either way.
+set ::scan_first_chain  32
+set ::scan_chain_clocks {core_clk core_clk mgmt_clk}
+set ::scan_not_last     {*_sync.first*}
+set ::scan_order        nearest
+set ::test_ports        {}
+
+# Target density of global placement. The top's cells fill about 12% of the
+# rows outside the banks. A low target spreads them, so that the buses that
+# enter the spine find room on M2 to M5 beside the cells.
+set ::place_density 0.45
