@@ -401,7 +401,9 @@ each bank wire: one flop and up to 500 um of repeated wire. The outside part
 of each bank port is therefore 65% of the period (578 ps), which leaves the
 bank 889 - 578 - 27 = 284 ps and splits the spare time about evenly. The
 bank's budgets are listed below. Minimum delays are zero, so the bank closes
-its own input hold.
+its own input hold. The scan chain ends get only 162 ps inside the bank,
+because the top keeps half the period outside its own scan pins and needs up
+to 300 um of wire between them and a bank's.
 
 .. table:: Bank port budgets
 
@@ -410,7 +412,8 @@ its own input hold.
    ======================================= ====== ============== ==============
    ``core_rst_n``, ``lookup_``, ``entry_``, func   578 ps         578 ps
    ``bus_``
-   ``scan_``                               func   50% of period  50% of period
+   ``scan_in``, ``scan_out``               func   700 ps         700 ps
+   ``scan_enable``                         func   50% of period  none
    all                                     shift  50% of period  50% of period
    ======================================= ====== ============== ==============
 
