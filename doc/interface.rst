@@ -393,7 +393,8 @@ reset, so at most six entries are ever outstanding. A credit on
 ``entry_credit`` at one edge can release an entry at the next edge but one.
 Lanes of ``entry_id`` above ``entry_count`` are zero. Every event gives one or more
 entries, and the last carries ``entry_last``. An event without hits gives one
-entry with a count of zero.
+entry with a count of zero. An entry without ``entry_last`` always holds at
+least one ID, because the merge would otherwise wait on it for ever.
 
 The bus carries one access at a time. ``bus_addr``, ``bus_write`` and
 ``bus_wdata`` are valid with ``bus_req``, and the bank answers each request

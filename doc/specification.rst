@@ -435,3 +435,67 @@ inputs of both hold registers. Macros and the clock tree stay as they are, at
 most 300 cells are added or moved per bank, and the new flops join an
 existing clock-gate leaf and scan chain. The base layout keeps the
 low-density area of section 7.1 for it.
+
+11 Protocol models
+==================
+
+Two Murphi models, run by ``make model`` outside continuous integration,
+check the hit ordering and the bank pipeline before sign-off relies on the
+testbench alone. Their runs are listed below (Rumur, two threads).
+
+.. table:: Model runs
+
+   =========================== ========= ======== =====================================
+   Run                         States    Time     Outcome
+   =========================== ========= ======== =====================================
+   ``hit_order``               4,256,127 74-90 s  no error
+   ``bank_pipeline_eco``       1,311,984 101 s    no error
+   ``bank_pipeline_base``      959,754   129 s    update starvation only, as expected
+   ``bank_pipeline_watermark5`` about     1 s      hit FIFO overflow, as expected
+                               34,000
+   =========================== ========= ======== =====================================
+
+The hit-order model has two banks with two-entry merge buffers, two IDs an
+entry and a beat limit of three, a two-entry tag FIFO and a hit link limited
+to three credits. It checks credit conservation, the sticky bit, that every
+ID arrives once in bank order, that no beat mixes events, that only the last
+beat may be empty, event order and freedom from deadlock. It leaves out the
+bank input queues, the inside of the banks, the two merge stages and the
+output register (folded into one beat register), wire delays and resets.
+
+The pipeline model takes one rule a clock edge over edges 1 to 9, with the
+SRAM outputs unknown after every edge that did not read them. It checks that
+no stage takes unknown data or another event's or word's data, that no SRAM
+serves a lookup and an update at one edge, that the FIFO and queue never
+overflow, that every list word reaches the compactor once and in order, and,
+in the ECO revision, that an update gets its SRAM within the loss limit plus
+one edge. To stay under five minutes it has a three-entry input queue on a
+three-edge credit loop (the design has six on five), a loss limit of 4 (16),
+at most two words a list, an eight-entry FIFO, and interchangeable list
+levels. It leaves out the IDs themselves, the tree compares and table
+contents, flop-table writes, the staging register, bus read data,
+initialization and resets.
+
+The rules that the models settled are listed below.
+
+* A beat is formed only if it carries an ID or is its event's last beat.
+  Otherwise the merge takes nothing in that cycle and waits. The next beat
+  starts at the bank where the previous one stopped.
+* An empty end entry never passes the ID limit, so it is always taken when
+  reached. An entry that is not an end entry holds at least one ID.
+* Both holds are registers: a source seen in one cycle sets the register at
+  the next edge, which holds the stages at the edge after.
+* The extra-word hold is computed from the lane-select stage's own counts for
+  the event that stage 7 loads. Taken from the registered stage 7 it is a
+  cycle late and skips a word.
+* With the watermark compared against the FIFO count before the edge, six
+  free entries is the smallest safe watermark for three writes a cycle and a
+  hold one cycle late. The bank compares the count after the current edge's
+  writes and reads, which makes three the equivalent value.
+* A hold register loads only in the first held cycle, and its select stays
+  set until the stage moves on.
+* In the ECO revision the 16th lost cycle sets both holds for one cycle, and
+  the update is then granted by the normal rule, at most 17 edges after it
+  was posted. A forced update that set the front hold alone could write a
+  held event's end entry twice in the model, so the ECO sets both holds for
+  every SRAM.
