@@ -61,9 +61,12 @@ The counting stage beyond the hit link must therefore share the core reset
 and synchronize it in the same way, or grant its first credits no earlier
 than that edge.
 
-An access that the core side completed just before the core reset arrived
-can still be acknowledged during the reset, since its done level was already
-on its way to the management side.
+An access that the core side completed less than about two ``mgmt_clk``
+cycles before the core reset arrived can still be acknowledged, during the
+reset or in the first ``mgmt_clk`` cycles after its release, because its
+done level was already on its way to the management side. Its effect is lost
+with the rest of the core state. Which of the two outcomes a request meets
+when the core reset arrives close to its completion is not specified.
 
 1.2 Management reset
 --------------------
@@ -328,7 +331,9 @@ listed below.
                                            at 63 and nothing is dropped.
    Core reset alone in mid-traffic         Section 1.1. A register request pending at the
                                            reset is performed after initialization, even if it
-                                           had been performed before the reset.
+                                           had been performed before the reset, or, if it had
+                                           completed just before the reset, acknowledged with
+                                           its effect lost. Which of the two is free.
    Management reset alone                  Section 1.2.
    First access after the core reset       The first event is accepted on the first edge at
                                            which ``ev_ready`` is high. The first register
