@@ -23,6 +23,7 @@ module hit_output (
 
   output logic [5:0]       credits,
   output logic             credit_returned,
+  output logic             credit_taken,
   output logic             credit_overflow,
   input  logic             clear_overflow
 );
@@ -30,7 +31,6 @@ module hit_output (
   logic valid_q;
   logic credit_full;
   logic credit_dropped;
-  logic credit_taken;
   logic data_clk;
 
   // ---------------------------------------------------------------------------

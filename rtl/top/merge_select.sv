@@ -11,9 +11,8 @@ module merge_select (
   input  logic [7:0][2:0] head_count,
   output logic [7:0]      pop,
 
-  input  logic [5:0]      credits,
   input  logic            credit_returned,
-  input  logic            lane_valid,
+  input  logic            credit_taken,
 
   output logic [7:0]      take_q,
   output logic [7:0][2:0] take_count_q,
@@ -37,6 +36,7 @@ module merge_select (
   logic [7:0]      continues;
   logic [7:0]      reach;
   logic [7:0]      nonempty;
+  logic [5:0]      spare_credits;
   logic            credit_ok;
   logic            closes_event;
   logic            issue;
@@ -120,10 +120,12 @@ module merge_select (
     end
   end
 
-  // The beat in the select register and the one in the lane register
-  // already hold a credit each. A credit in the east input flop counts,
-  // since the counter takes it on this edge.
-  assign credit_ok = (7'(credits) + 7'(credit_returned)) > (7'(beat_valid_q) + 7'(lane_valid));
+  // Spare credits are the east counter less the beats in the select and
+  // lane registers, kept here so that the pop does not wait for the
+  // counter's value across the die. A credit in the east input flop counts,
+  // since the counter takes it on this edge; one that the counter drops at
+  // 63 leaves a spare count far above the two beats in flight.
+  assign credit_ok = (spare_credits != 6'd0) | credit_returned;
 
   assign pop          = {8{credit_ok}} & ~finished & head_valid & fits & reach;
   assign closes_event = pop[7] & head_last[7];
@@ -142,11 +144,13 @@ module merge_select (
       take_q       <= '0;
       beat_valid_q <= 1'b0;
       beat_last_q  <= 1'b0;
+      spare_credits <= '0;
     end else begin
       finished     <= closes_event ? 8'd0 : (finished | (pop & head_last));
       take_q       <= pop;
       beat_valid_q <= issue;
       beat_last_q  <= closes_event;
+      spare_credits <= spare_credits + 6'(credit_taken) - 6'(issue);
     end
   end
 

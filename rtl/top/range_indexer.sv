@@ -75,6 +75,7 @@ module range_indexer (
 
   logic [5:0]                  credits;
   logic                        credit_returned;
+  logic                        credit_taken;
   logic                        credit_overflow;
   logic                        clear_overflow;
 
@@ -231,9 +232,8 @@ module range_indexer (
     .head_last       (head_last),
     .head_count      (head_count),
     .pop             (pop),
-    .credits         (credits),
     .credit_returned (credit_returned),
-    .lane_valid      (lane_valid_q),
+    .credit_taken    (credit_taken),
     .take_q          (take_q),
     .take_count_q    (take_count_q),
     .offset          (offset),
@@ -281,6 +281,7 @@ module range_indexer (
     .hit_credit      (hit_credit),
     .credits         (credits),
     .credit_returned (credit_returned),
+    .credit_taken    (credit_taken),
     .credit_overflow (credit_overflow),
     .clear_overflow  (clear_overflow)
   );
