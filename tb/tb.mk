@@ -1,0 +1,103 @@
+# =============================================================================
+# tb.mk  Testbench builds and runs
+# =============================================================================
+
+include tools/sim.mk
+
+TB_BUILD   ?= build/tb
+PYTHON     ?= python3
+TB_TOP      = range_indexer_tb
+TB_FILES    = tb/indexer_tb_pkg.sv tb/range_indexer_tb.sv
+TB_PERIOD   = 0.889
+TB_THREADS ?= 3
+TB_RTL      = $(wildcard rtl/macros/*.v rtl/common/*.sv rtl/bank/*.sv rtl/top/*.sv)
+TB_BINARY   = $(TB_BUILD)/verilator/$(TB_TOP)
+
+# Runs and their plusargs
+TB_RUNS         = workload tables multiword credits updates core_reset mgmt_reset seed1 seed2 seed3
+tb_args         = $(if $(filter seed%,$(1)),+test=random +seed=$(patsubst seed%,%,$(1)),+test=$(1))
+
+XCHECK_TOP      = range_indexer_xcheck
+XCHECK_FILES    = tb/xcheck.sv
+
+.PHONY: tb tb-build tb-cases tb-cases-check tb-four-state tb-xcheck $(TB_RUNS:%=tb-%) $(TB_RUNS:%=tb-four-state-%)
+
+# -----------------------------------------------------------------------------
+# Verilator
+# -----------------------------------------------------------------------------
+tb-build: $(TB_BINARY)
+
+$(TB_BINARY): $(TB_FILES) $(TB_RTL)
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -o $(TB_TOP) -j $(TB_THREADS) \
+	    $(TB_FILES) $(TB_RTL) > $(TB_BUILD)/verilator.log 2>&1 \
+	    || { tail -n 30 $(TB_BUILD)/verilator.log; exit 1; }
+
+# One run in the shell: its log must end in BENCH PASS.
+define tb_run
+start=$$(date +%s%N); \
+$(TB_BINARY) $(call tb_args,$(1)) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/logs/$(1).log 2>&1; \
+milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+grep -E "^(FIGURE|BENCH FAIL)" $(TB_BUILD)/logs/$(1).log; \
+if [ "$$(grep -v "^- " $(TB_BUILD)/logs/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
+    printf "%-12s pass  %6d ms\n" $(1) $$milliseconds; \
+else \
+    printf "%-12s FAIL  %6d ms  %s\n" $(1) $$milliseconds $(TB_BUILD)/logs/$(1).log; failed=1; \
+fi
+endef
+
+$(TB_RUNS:%=tb-%): tb-%: $(TB_BINARY)
+	@mkdir -p $(TB_BUILD)/logs
+	@failed=0; $(call tb_run,$*); exit $$failed
+
+# Every run, whatever the earlier ones gave
+tb: $(TB_BINARY)
+	@mkdir -p $(TB_BUILD)/logs
+	@failed=0; $(foreach run,$(TB_RUNS),$(call tb_run,$(run));) exit $$failed
+
+# -----------------------------------------------------------------------------
+# Four-state simulator
+# -----------------------------------------------------------------------------
+$(TB_BUILD)/files.f: $(TB_RTL) $(TB_FILES) $(XCHECK_FILES)
+	@mkdir -p $(TB_BUILD)
+	@printf "%s\n" $(TB_RTL) > $@
+
+define tb_four_state_run
+$(call four_state_sim,$(TB_BUILD)/files.f,$(TB_TOP),1,$(TB_FILES) $(call tb_args,$(1)) +period_ns=$(TB_PERIOD)) \
+    > $(TB_BUILD)/four_state/$(1).log 2>&1; \
+if [ "$$(tail -n 1 $(TB_BUILD)/four_state/$(1).log)" = "BENCH PASS" ]; then \
+    printf "%-12s pass\n" $(1); \
+else \
+    printf "%-12s FAIL  %s\n" $(1) $(TB_BUILD)/four_state/$(1).log; failed=1; \
+fi
+endef
+
+$(TB_RUNS:%=tb-four-state-%): tb-four-state-%: $(TB_BUILD)/files.f
+	@mkdir -p $(TB_BUILD)/four_state
+	@failed=0; $(call tb_four_state_run,$*); exit $$failed
+
+tb-four-state: $(TB_BUILD)/files.f
+	@mkdir -p $(TB_BUILD)/four_state
+	@failed=0; $(foreach run,$(TB_RUNS),$(call tb_four_state_run,$(run));) exit $$failed
+
+# No control output of the top is unknown after reset.
+tb-xcheck: $(TB_BUILD)/files.f
+	@mkdir -p $(TB_BUILD)/four_state
+	$(call four_state_sim,$(TB_BUILD)/files.f,$(XCHECK_TOP),1,$(XCHECK_FILES)) \
+	    > $(TB_BUILD)/four_state/xcheck.log 2>&1; \
+	status=$$?; tail -n 3 $(TB_BUILD)/four_state/xcheck.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(TB_BUILD)/four_state/xcheck.log)" = "BENCH PASS" ]
+
+# -----------------------------------------------------------------------------
+# Directed cases
+# -----------------------------------------------------------------------------
+tb-cases:
+	$(PYTHON) model/reference.py tests/cases
+
+# The committed cases are the generator's output.
+tb-cases-check:
+	@mkdir -p $(TB_BUILD)/cases
+	@$(PYTHON) model/reference.py $(TB_BUILD)/cases > /dev/null
+	@for case in $(TB_BUILD)/cases/*.hex; do diff -q $$case tests/cases/$$(basename $$case) || exit 1; done
+	@echo "cases up to date"
