@@ -1,0 +1,25 @@
+# =============================================================================
+# route_hooks.tcl  Layout tool commands of the routing stages
+# =============================================================================
+
+namespace eval hook {}
+
+# -----------------------------------------------------------------------------
+# After global routing
+# -----------------------------------------------------------------------------
+# Paths within 50 ps of failing, each with its share of logic, wire and skew.
+proc hook::after_global_route {} {
+    report_failing_paths -format tsv -scene ss -slack_max 50 -max_count 40 \
+        -file $::flow_reports/grt_near_paths.tsv
+}
+
+# -----------------------------------------------------------------------------
+# After detailed routing
+# -----------------------------------------------------------------------------
+# Repair on extracted wires, routed again in place. A round that loses more
+# than it gains is taken back by the tool itself.
+proc hook::after_detail_route {} {
+    repair_routed_timing -setup_margin 5 -hold_margin 5 \
+        -extract_args [list -ext_model_file $::flow_platform/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer]
+}
