@@ -11,6 +11,7 @@ JOBS      ?= 8
 all: ci
 
 include flow/flow.mk
+include flow/route.mk
 include flow/checks.mk
 include tb/tb.mk
 include model/model.mk

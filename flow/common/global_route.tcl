@@ -1,0 +1,60 @@
+# =============================================================================
+# global_route.tcl  Global routing, timing and antenna repair
+# =============================================================================
+
+source flow/common/setup.tcl
+source flow/common/report.tcl
+source flow/common/routing.tcl
+source flow/$::flow_block/global_route.tcl
+
+flow_propagated_constraints
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+if {[flow_buffer_ports $::port_buffer_cell]} {
+    detailed_placement
+    check_placement -verbose
+}
+
+# -----------------------------------------------------------------------------
+# First route
+# -----------------------------------------------------------------------------
+# Without -allow_congestion the stage stops on any overflow, and the
+# congestion report shows where.
+flow_global_route $::flow_reports/grt_first_congestion.txt -verbose \
+    -congestion_iterations 100 -congestion_report_file $::flow_reports/grt_congestion.rpt
+
+estimate_parasitics -global_routing
+flow_report_timing $::flow_reports/grt_first
+
+# -----------------------------------------------------------------------------
+# Timing repair on global routes
+# -----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::grt_setup_margin
+repair_timing -hold  -setup_margin $::grt_setup_margin -hold_margin $::grt_hold_margin
+detailed_placement
+check_placement -verbose
+flow_global_route $::flow_reports/grt_congestion.txt -end_incremental \
+    -congestion_report_file $::flow_reports/grt_congestion.rpt
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+flow_repair_antennas $::flow_reports/grt_antenna.rpt
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+flow_report_timing     $::flow_reports/grt
+flow_report_area       $::flow_reports/grt_area.txt
+flow_report_wires      $::flow_reports/grt_wires.txt
+flow_check_constrained $::flow_reports/grt_check_setup.txt
+flow_check_supplies
+flow_hook after_global_route
+
+flow_hook before_save
+flow_save

@@ -1,0 +1,155 @@
+# =============================================================================
+# routing.tcl  Procs shared by the routing and finishing stages
+# =============================================================================
+
+if {[flow_setting FLOW_ROUTE_HOOKS ""] ne ""} { source [flow_setting FLOW_ROUTE_HOOKS] }
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# Behind the tree the port budgets count from the mean register arrival, so
+# the constraints are read again with propagated clocks.
+proc flow_propagated_constraints {} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    flow_constraints
+}
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Every switching port must meet a buffer or an inverter. A scan chain can end
+# on a flop that drives its output port straight, so such an output gets a
+# buffer of its own.
+proc flow_is_buffer {pin} {
+    set cell [get_property [get_cells -of_objects $pin] liberty_cell]
+    expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
+}
+
+proc flow_buffer_ports {buffer_cell} {
+    set added 0
+    foreach port [all_outputs] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} continue
+        set drivers [get_pins -quiet -of_objects $net -filter {direction == output}]
+        if {[llength $drivers] != 1 || [flow_is_buffer [lindex $drivers 0]]} continue
+        insert_buffer -buffer_cell $buffer_cell -load_pins $port -buffer_name port_buffer -net_name port_net
+        incr added
+    }
+    puts "port buffers added: $added"
+    return $added
+}
+
+# -----------------------------------------------------------------------------
+# Congestion
+# -----------------------------------------------------------------------------
+# Runs global_route and keeps its closing lines: overflow and the tightest
+# gcells, which the summary file collects.
+proc flow_global_route {summary args} {
+    utl::teeStringBegin
+    set failed [catch {global_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    set out [open $summary w]
+    foreach line [split $log \n] {
+        if {[regexp {GRT-9038|GRT-9011|GRT-0018|GRT-0119|GRT-0116} $line]} { puts $out $line }
+    }
+    puts $out [format "%-10s %s" "failed" $failed]
+    close $out
+    if {$failed} { error $message }
+}
+
+proc flow_report_wires {file} {
+    utl::teeStringBegin
+    report_wire_length -summary
+    set text [utl::teeStringEnd]
+    set out [open $file w]
+    puts $out $text
+    close $out
+}
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+# A level with no diode cell is repaired with metal bridges alone. Returns
+# the violations left.
+proc flow_repair_antennas {report} {
+    set violations [check_antennas -report_file $report]
+    puts "antenna violations: $violations"
+    if {$violations == 0} { return 0 }
+    if {[info exists ::antenna_diode] && $::antenna_diode ne ""} {
+        repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+    } else {
+        repair_antennas -jumper_only -ratio_margin $::antenna_margin
+    }
+    set violations [check_antennas -report_file $report]
+    puts "antenna violations after repair: $violations"
+    return $violations
+}
+
+# -----------------------------------------------------------------------------
+# Design rules
+# -----------------------------------------------------------------------------
+# The router's own checker over the whole block. Returns the marker count
+# and writes a count by rule beside the report.
+proc flow_check_drc {report} {
+    drt::check_drc -output_file $report
+    set counts {}
+    set total 0
+    set in [open $report r]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line -> rule]} {
+            dict incr counts [string trim $rule]
+            incr total
+        }
+    }
+    close $in
+    set out [open [file rootname $report]_count.txt w]
+    dict for {rule count} $counts { puts $out [format "%-40s %6d" $rule $count] }
+    puts $out [format "%-40s %6d" total $total]
+    close $out
+    puts "router markers: $total"
+    return $total
+}
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+# Extraction drops the router's patches, so it runs only after the stage is
+# saved.
+proc flow_extracted_timing {prefix} {
+    extract_parasitics -for_timing -ext_model_file $::flow_platform/rcx_patterns.rules
+    flow_report_timing $prefix
+}
+
+# -----------------------------------------------------------------------------
+# Rows
+# -----------------------------------------------------------------------------
+# Stops at a row site that no cell covers, since the rules need every row
+# filled. Cells are matched to rows by their lower edge.
+proc flow_check_empty_sites {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    }
+    set covered {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} continue
+        dict incr covered [$box yMin] [$box dx]
+    }
+    set empty 0
+    dict for {y pieces} $rows {
+        set free 0
+        foreach piece $pieces {
+            lassign $piece x1 x2 site
+            incr free [expr {($x2 - $x1) / $site}]
+        }
+        set used [expr {[dict exists $covered $y] ? [dict get $covered $y] : 0}]
+        incr empty [expr {$free - $used / [lindex $pieces 0 2]}]
+    }
+    if {$empty > 0} { error "flow: $empty row sites are left empty" }
+    puts "every row site is covered"
+}

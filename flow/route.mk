@@ -1,0 +1,64 @@
+# =============================================================================
+# route.mk  Routing, fill and GDS stages of each hardened level
+# =============================================================================
+
+# Included after flow/flow.mk, whose layout_stage macro and settings it uses.
+
+ROUTE_THREADS ?= 6
+ROUTE_HOOKS   ?= tools/route_hooks.tcl
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The DEF is streamed with the platform's layer map. Kit cells stay instances
+# of their own GDS cells, and the SRAMs, which the kit gives as LEF alone,
+# stay empty cells of their own name.
+STREAM_TECH   = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS      = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+STREAM_EMPTY  = fakeram.*
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+# The hooks of the routing stages and the procs they share reach them here,
+# with a stamp of their own, so that a change to them redoes the stages too.
+route_env = FLOW_ROUTE_HOOKS=$(ROUTE_HOOKS)
+
+route_stages = 5_1_grt 5_2_route 6_final
+
+# $(1) level
+define route_rules
+$(call layout_stage,$(1),5_1_grt,global_route,$(BUILD_DIR)/$(1)/4_1_cts.odb)
+$(call layout_stage,$(1),5_2_route,route,$(BUILD_DIR)/$(1)/5_1_grt.odb)
+$(call layout_stage,$(1),6_final,finish,$(BUILD_DIR)/$(1)/5_2_route.odb)
+
+$(BUILD_DIR)/$(1)/route_settings.stamp: FORCE
+	@STAMP_SETTINGS='$$(strip $$(route_env))' $(STAMP) $$@ $(ROUTE_HOOKS) flow/common/routing.tcl
+
+$(foreach stage,$(route_stages),$(BUILD_DIR)/$(1)/$(stage).odb): $(BUILD_DIR)/$(1)/route_settings.stamp
+$(foreach stage,$(route_stages),$(BUILD_DIR)/$(1)/$(stage).odb): export FLOW_ROUTE_HOOKS = $(ROUTE_HOOKS)
+$(foreach stage,$(route_stages),$(BUILD_DIR)/$(1)/$(stage).stamp $(BUILD_DIR)/$(1)/$(stage).odb \
+	  $(BUILD_DIR)/$(1)/$(stage).png): private TOOL_THREADS = $(ROUTE_THREADS)
+
+$(BUILD_DIR)/$(1)/6_final.gds.stamp: FORCE | $(BUILD_DIR)/$(1)/6_final.odb
+	@STAMP_SETTINGS='$(STREAM_EMPTY)' $(STAMP) $$@ $(BUILD_DIR)/$(1)/6_final.def flow/common/stream.py \
+	    $(STREAM_TECH) $(CELL_LEFS) $(call macro_lefs,$(1)) $(CELL_GDS)
+
+$(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.gds.stamp
+	@echo "stream     $(1) 6_final"
+	@$(STREAM_PYTHON) flow/common/stream.py --def $(BUILD_DIR)/$(1)/6_final.def --top $(1) \
+	    --tech $(STREAM_TECH) --lef $(CELL_LEFS) $(call macro_lefs,$(1)) --gds $(CELL_GDS) \
+	    --allow-empty '$(STREAM_EMPTY)' --output $$@ > $(BUILD_DIR)/$(1)/logs/6_final_gds.log 2>&1 \
+	    || { tail -n 30 $(BUILD_DIR)/$(1)/logs/6_final_gds.log; exit 1; }
+
+.PHONY: $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-route-pictures
+$(1)-grt:   $(BUILD_DIR)/$(1)/5_1_grt.odb
+$(1)-route: $(BUILD_DIR)/$(1)/5_2_route.odb
+$(1)-final: $(BUILD_DIR)/$(1)/6_final.odb
+$(1)-gds:   $(BUILD_DIR)/$(1)/6_final.gds
+$(1)-route-pictures: $(BUILD_DIR)/$(1)/5_1_grt.png $(BUILD_DIR)/$(1)/6_final.png
+endef
+
+ROUTE_LEVELS ?= lookup_bank
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
