@@ -30,3 +30,21 @@ has a record of its own in this folder.
 Synthesis slacks are the synthesis tool's estimate with ideal clocks and
 wires by fan-out, before any repair. Placement hold is before hold repair.
 No run has been routed yet, so the DRC column is empty.
+
+Later runs are listed below.
+
+.. table:: Later runs
+
+   === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
+   No. Level         Change                     Stage        WNS ps  TNS ps   Hold ps  Overflow DRC   Cells     Area um2
+   === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
+   7   range_indexer first layout               placement    -12.2   -23.7    -8.3     0        n/a   16,171    2,973
+   8   range_indexer first layout               legal        -32.3   -90.2    -8.3     0        n/a   16,171    2,973
+   9   lookup_bank   scan budgets 700 ps        clock tree   +7.0    0        +4.7     0        n/a   n/a       n/a
+   10  lookup_bank   first routing              final        +13.5   0        +1.4     0        222   22,246    4,317
+   === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
+
+Run 9's setup figure is the flow's, with the scan enable left free so that
+shift paths are timed at the functional period. Run 10's DRC count is the
+router's own markers, all metal spacing. The sign-off command has not been
+run on the routed bank yet.
