@@ -37,3 +37,11 @@ ci:
 .PHONY: print-%
 print-%:
 	@echo $($*)
+
+# -----------------------------------------------------------------------------
+# README picture
+# -----------------------------------------------------------------------------
+# Generated from the bank's legal placement; needs ImageMagick.
+.PHONY: readme-picture
+readme-picture: $(BUILD_DIR)/lookup_bank/3_4_legal.png
+	convert $< -resize 600x600 -colors 64 doc/images/lookup_bank_placed.png
