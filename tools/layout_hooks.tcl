@@ -10,8 +10,10 @@ namespace eval hook {}
 # The timing-driven placer of laypnr 0.25 gives some of the buffers that it
 # adds the region of another net's loads: a buffer of the core reset went to
 # the east band while it drives the event reset synchronizer in the west
-# band. A buffer whose loads all lie in one other region leaves its region
-# and is set between its driver and its loads, before the stage is timed.
+# band, and the last repeater to a far bank stayed in the west band beside
+# its driver. A buffer none of whose loads lies in its own region leaves
+# that region and is set between its driver and its loads, before the stage
+# is timed.
 proc hook::rehome_buffers {} {
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -28,7 +30,7 @@ proc hook::rehome_buffers {} {
             }
         }
         set groups [lsort -unique [lmap load $loads { $load getGroup }]]
-        if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL" || [lindex $groups 0] eq $group} continue
+        if {$group in $groups || ![llength $loads]} continue
         set x 0
         set y 0
         set ends [concat $ends $loads]
