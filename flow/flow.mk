@@ -89,12 +89,14 @@ synth_env = SYNTH_TOP=$(1) \
 	SYNTH_BLACKBOXES="$(strip $($(1)_BLACKBOXES))" \
 	SYNTH_SDC=$($(1)_SDC)
 
+# Synthesis reads the abstracts of the hardened blocks, which only size
+# their black boxes, so a new abstract does not redo it.
 define synth_rules
 $(BUILD_DIR)/$(1)/1_synth.stamp: FORCE
 	@STAMP_SETTINGS='$$(strip $$(call synth_env,$(1)))' $(STAMP) $$@ \
 	    $$($(1)_RTL) $$(call constraint_files,$(1)) tools/synth.tcl
 
-$(BUILD_DIR)/$(1)/1_synth.v: $(BUILD_DIR)/$(1)/1_synth.stamp
+$(BUILD_DIR)/$(1)/1_synth.v: $(BUILD_DIR)/$(1)/1_synth.stamp | $(call block_lefs,$(1))
 	@mkdir -p $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports/synth
 	@echo "synthesis  $(1)"
 	@$$(call synth_env,$(1)) $(SYNTH_RUN) > $(BUILD_DIR)/$(1)/logs/1_synth.log 2>&1 \
@@ -178,9 +180,13 @@ endef
 # Block views
 # -----------------------------------------------------------------------------
 # A hardened block's abstract and its Liberty at each corner come from its
-# clock tree stage, each in a session of its own. The constraints lose their
+# final database, each in a session of its own. The constraints lose their
 # driving cells first, because the clock port's driving cell would otherwise
-# count into every arc of the model.
+# count into every arc of the model. CI takes them from the clock tree stage
+# (VIEW_STAGE=4_1_cts), whose clock latency is some tens of ps off the
+# routed block's, so only views of the final stage serve the top's layout.
+VIEW_STAGE ?= 6_final
+
 view_env = $(call layout_env,$(1)) \
 	FLOW_LIBS_TT="$(CELL_LIBS_TT)" \
 	FLOW_SDC=$(BUILD_DIR)/$(1)/views/$(1)_views.sdc
@@ -190,22 +196,22 @@ $(BUILD_DIR)/$(1)/views/$(1)_views.sdc: $($(1)_SDC)
 	@mkdir -p $$(@D)
 	@sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
 
-$(BUILD_DIR)/$(1)/views/views.stamp: FORCE | $(BUILD_DIR)/$(1)/4_1_cts.odb $(BUILD_DIR)/$(1)/views/$(1)_views.sdc
+$(BUILD_DIR)/$(1)/views/views.stamp: FORCE | $(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $(BUILD_DIR)/$(1)/views/$(1)_views.sdc
 	@STAMP_SETTINGS='$$(strip $$(call view_env,$(1)))' $(STAMP) $$@ \
-	    $(BUILD_DIR)/$(1)/4_1_cts.odb $(BUILD_DIR)/$(1)/views/$(1)_views.sdc \
+	    $(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $(BUILD_DIR)/$(1)/views/$(1)_views.sdc \
 	    flow/common/setup.tcl flow/common/checks.tcl flow/common/views.tcl \
 	    $(wildcard flow/$(1)/setup.tcl) $$(call constraint_files,$(1)) $(LAYOUT_HOOKS)
 
 $(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views/views.stamp
 	@echo "view       $(1) abstract"
-	@$$(call view_env,$(1)) FLOW_CORNERS=ss FLOW_INPUT=$(BUILD_DIR)/$(1)/4_1_cts.odb FLOW_OUTPUT=$$@ \
+	@$$(call view_env,$(1)) FLOW_CORNERS=ss FLOW_INPUT=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb FLOW_OUTPUT=$$@ \
 	    $(LAYOUT_RUN) flow/common/views.tcl > $(BUILD_DIR)/$(1)/logs/views_lef.log 2>&1 \
 	    || { tail -n 30 $(BUILD_DIR)/$(1)/logs/views_lef.log; exit 1; }
 
 $(BUILD_DIR)/$(1)/views/$(1)_%.lib: $(BUILD_DIR)/$(1)/views/views.stamp
 	@echo "view       $(1) $$*"
 	@$$(call view_env,$(1)) FLOW_CORNERS=$$(call lowercase,$$*) \
-	    FLOW_INPUT=$(BUILD_DIR)/$(1)/4_1_cts.odb FLOW_OUTPUT=$$@ \
+	    FLOW_INPUT=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb FLOW_OUTPUT=$$@ \
 	    $(LAYOUT_RUN) flow/common/views.tcl > $(BUILD_DIR)/$(1)/logs/views_$$*.log 2>&1 \
 	    || { tail -n 30 $(BUILD_DIR)/$(1)/logs/views_$$*.log; exit 1; }
 

@@ -51,6 +51,8 @@ fi
 # Bank layout through global placement
 # -----------------------------------------------------------------------------
 # The layout runs beside the function checks, which take the other cores.
+# The top's synthesis needs the bank's abstract, which CI takes from the
+# bank's clock tree stage rather than from its routed layout.
 (
     step bank_place        make lookup_bank-place TOOL_THREADS=$JOBS
     step bank_equivalence  make lookup_bank-equiv TOOL_THREADS=$JOBS
@@ -58,7 +60,7 @@ fi
     step bank_early        signoff run signoff/lookup_bank.toml -j 4 \
                                --early "$BUILD_DIR/lookup_bank/3_3_place.def" \
                                --out "$BUILD_DIR/signoff/lookup_bank.early"
-    step top_synthesis     make range_indexer-synth TOOL_THREADS=$JOBS
+    step top_synthesis     make range_indexer-synth TOOL_THREADS=$JOBS VIEW_STAGE=4_1_cts
     step top_early         signoff run signoff/range_indexer.toml -j 4 \
                                --early "$BUILD_DIR/range_indexer/1_synth.v" \
                                --out "$BUILD_DIR/signoff/range_indexer.early"

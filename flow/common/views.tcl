@@ -26,7 +26,14 @@ if {[file extension $output] eq ".lef"} {
     set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
     flow_constraints
-    estimate_parasitics -placement
+
+    # Extracted parasitics where the stage has them, else placement's
+    set spef [file rootname [flow_setting FLOW_INPUT]].spef
+    if {[file exists $spef]} {
+        read_spef -corner $corner $spef
+    } else {
+        estimate_parasitics -placement
+    }
 
     report_checks -path_delay max -group_path_count 5 -format end -digits 1
     report_checks -path_delay min -group_path_count 5 -format end -digits 1
