@@ -41,6 +41,11 @@ SYNCHRONIZER_STAGES = SYNCHRONIZER_FIRST + ["second$*", "*.second$*"]
 SNAP_X              = 0.054
 SNAP_Y              = 0.048
 
+# SRAMs that stand back to back keep a gap of one row pitch, less a snap
+# step, and never less than the M4 spacing beside wide metal.
+MACRO_GAP           = 0.54
+MACRO_GAP_MIN       = 0.072
+
 PHYSICAL_ONLY       = re.compile(r"^(FILLER|DECAP)")
 BUFFER              = re.compile(r"^(BUF|HB[0-9]|CKBUF)")
 INVERTER            = re.compile(r"^(INV|CKINV)")
@@ -446,15 +451,18 @@ def check_macros(design, report):
     def near_below(value, goal, step):
         return goal - step - 1e-6 <= value <= goal + 1e-6
 
+    def back_to_back(low_edge, high_edge, step):
+        return MACRO_GAP_MIN - 1e-6 <= high_edge - low_edge <= MACRO_GAP + step + 1e-6
+
     node_box, pointer_box = boxes[node], boxes[pointer]
     first, second, third = (boxes[instance] for instance in lists)
     rules = [
         (node, near_below(node_box[0], x1, 0) and near_below(node_box[1], y1, 0),
          "at the south-west corner"),
-        (pointer, near_below(pointer_box[0], x1, 0) and near(pointer_box[1], node_box[3], SNAP_Y),
-         "on the west edge above the node SRAM"),
-        (lists[0], near_below(first[1], y1, 0) and first[0] > node_box[2] and near_below(first[2], second[0], SNAP_X),
-         "on the south edge east of channel C1, back to back with level 2"),
+        (pointer, near_below(pointer_box[0], x1, 0) and back_to_back(node_box[3], pointer_box[1], SNAP_Y),
+         "on the west edge above the node SRAM, one row pitch apart"),
+        (lists[0], near_below(first[1], y1, 0) and first[0] > node_box[2] and back_to_back(first[2], second[0], SNAP_X),
+         "on the south edge east of channel C1, one row pitch from level 2"),
         (lists[1], near_below(second[1], y1, 0) and second[2] < third[0],
          "on the south edge west of channel C2"),
         (lists[2], near_below(third[1], y1, 0) and near_below(third[2], x2, SNAP_X),

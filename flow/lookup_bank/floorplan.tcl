@@ -34,14 +34,19 @@ proc height_of {inst} { flow_microns [[$inst getMaster] getHeight] }
 
 set channel_c2 20.0
 
-flow_place_macro $node    0 0                 MY
-flow_place_macro $pointer 0 [height_of $node] MY
+# SRAM pins and obstructions reach their edges on M4, which needs 72 nm
+# beside metal wider than 25 nm, so SRAMs that stand back to back keep one
+# row pitch between them.
+set macro_gap 0.54
+
+flow_place_macro $node    0 0                                     MY
+flow_place_macro $pointer 0 [expr {[height_of $node] + $macro_gap}] MY
 
 # The list SRAMs are placed from the east edge inwards, each from where the
 # snapped one beside it ended up.
 lassign [flow_place_macro $list3 [expr {$side - [width_of $list3]}] 0 R0] list3_x
 lassign [flow_place_macro $list2 [expr {$list3_x - $channel_c2 - [width_of $list2]}] 0 MY] list2_x
-lassign [flow_place_macro $list1 [expr {$list2_x - [width_of $list1]}] 0 R0] list1_x
+lassign [flow_place_macro $list1 [expr {$list2_x - $macro_gap - [width_of $list1]}] 0 R0] list1_x
 
 set channel_c1 [expr {$list1_x - [width_of $node]}]
 puts [format "channels: C1 %.2f um, C2 %.2f um" $channel_c1 [expr {$list3_x - $list2_x - [width_of $list2]}]]
