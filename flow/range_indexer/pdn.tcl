@@ -154,7 +154,44 @@ proc write_feed_points {} {
     close $out
 }
 
+# -----------------------------------------------------------------------------
+# Landings as the bank's feed points
+# -----------------------------------------------------------------------------
+# The bank's own drop analysis is fed only where the top's stacks land on
+# its M5 straps. The points are taken from the bank that the testbench
+# names, in that bank's own frame.
+proc write_bank_sources {} {
+    set inst [[ord::get_db_block] findInst {bank[0].u_bank}]
+    if {$inst eq "NULL"} { error "pdn: no instance bank\[0\].u_bank" }
+    set box    [$inst getBBox]
+    set height [[$inst getMaster] getHeight]
+    set mirror [expr {[$inst getOrient] eq "MX"}]
+    set out [open $::flow_reports/bank_sources.toml w]
+    puts $out "# Via stack landings of the top on [$inst getName], M5, in the bank's frame"
+    foreach net {VDD VSS} {
+        set stacks [stacks_by_x $net]
+        set points {}
+        foreach x [lsort -integer [dict keys $stacks]] {
+            if {$x < [$box xMin] || $x > [$box xMax]} continue
+            foreach y [lsort -integer -unique [dict get $stacks $x]] {
+                if {$y < [$box yMin] || $y > [$box yMax]} continue
+                set local_y [expr {$y - [$box yMin]}]
+                if {$mirror} { set local_y [expr {$height - $local_y}] }
+                lappend points [format {["M5", %.3f, %.3f]} \
+                    [flow_microns [expr {$x - [$box xMin]}]] [flow_microns $local_y]]
+            }
+        }
+        if {![llength $points]} { error "pdn: no landings of $net on [$inst getName]" }
+        puts $out "sources.$net = \["
+        puts $out "    [join $points ",\n    "],"
+        puts $out "\]"
+        puts [format "bank feed points: %d on %s" [llength $points] $net]
+    }
+    close $out
+}
+
 proc flow_grid_reports {} {
     check_landings
     write_feed_points
+    write_bank_sources
 }
