@@ -18,6 +18,9 @@ STREAM_TECH   = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS      = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 STREAM_EMPTY  = fakeram.*
 
+# A level's hardened blocks come from their own final GDS.
+block_gds     = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/6_final.gds)
+
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
@@ -41,14 +44,14 @@ $(foreach stage,$(route_stages),$(BUILD_DIR)/$(1)/$(stage).odb): export FLOW_ROU
 $(foreach stage,$(route_stages),$(BUILD_DIR)/$(1)/$(stage).stamp $(BUILD_DIR)/$(1)/$(stage).odb \
 	  $(BUILD_DIR)/$(1)/$(stage).png): private TOOL_THREADS = $(ROUTE_THREADS)
 
-$(BUILD_DIR)/$(1)/6_final.gds.stamp: FORCE | $(BUILD_DIR)/$(1)/6_final.odb
+$(BUILD_DIR)/$(1)/6_final.gds.stamp: FORCE | $(BUILD_DIR)/$(1)/6_final.odb $(call block_gds,$(1))
 	@STAMP_SETTINGS='$(STREAM_EMPTY)' $(STAMP) $$@ $(BUILD_DIR)/$(1)/6_final.def flow/common/stream.py \
-	    $(STREAM_TECH) $(CELL_LEFS) $(call macro_lefs,$(1)) $(CELL_GDS)
+	    $(STREAM_TECH) $(CELL_LEFS) $(call macro_lefs,$(1)) $(CELL_GDS) $(call block_gds,$(1))
 
 $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.gds.stamp
 	@echo "stream     $(1) 6_final"
 	@$(STREAM_PYTHON) flow/common/stream.py --def $(BUILD_DIR)/$(1)/6_final.def --top $(1) \
-	    --tech $(STREAM_TECH) --lef $(CELL_LEFS) $(call macro_lefs,$(1)) --gds $(CELL_GDS) \
+	    --tech $(STREAM_TECH) --lef $(CELL_LEFS) $(call macro_lefs,$(1)) --gds $(CELL_GDS) $(call block_gds,$(1)) \
 	    --allow-empty '$(STREAM_EMPTY)' --output $$@ > $(BUILD_DIR)/$(1)/logs/6_final_gds.log 2>&1 \
 	    || { tail -n 30 $(BUILD_DIR)/$(1)/logs/6_final_gds.log; exit 1; }
 
@@ -60,5 +63,5 @@ $(1)-gds:   $(BUILD_DIR)/$(1)/6_final.gds
 $(1)-route-pictures: $(BUILD_DIR)/$(1)/5_1_grt.png $(BUILD_DIR)/$(1)/6_final.png
 endef
 
-ROUTE_LEVELS ?= lookup_bank
+ROUTE_LEVELS ?= lookup_bank range_indexer
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))

@@ -11,7 +11,8 @@ flow_hook before_place
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-global_placement -timing_driven -density $::place_density \
+set routability [expr {[info exists ::place_routability] && $::place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::place_density \
     -skip_initial_place
 flow_lift_density_limits
 estimate_parasitics -placement

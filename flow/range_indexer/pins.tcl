@@ -40,6 +40,9 @@ set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$middle - $reach
     -pin_names $south
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$reset_at - 5}] [expr {$reset_at + 5}]] \
     -pin_names core_rst_n
-place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 5
+# Pins stand four tracks apart. At the default spacing the 151 hit pins
+# filled 23 um of the east edge, one every second M6 track, and the router
+# left shorts on M7 where their wires turned north and south at the edge.
+place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 5 -min_distance 4 -min_distance_in_tracks
 
 puts [format "pins: %d west, %d east, %d south" [llength $west] [llength $east] [llength $south]]

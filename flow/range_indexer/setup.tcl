@@ -28,3 +28,9 @@ set ::test_ports        {}
 # rows outside the banks. A low target spreads them, so that the buses that
 # enter the spine find room on M2 to M5 beside the cells.
 set ::place_density 0.45
+
+# The merge's lane multiplexers draw all 32 ID words of the banks into the
+# middle of the spine, where the first global route asked for up to 150% of
+# the tracks. The placer spreads the cells of such places when it estimates
+# their routes as it goes.
+set ::place_routability 1

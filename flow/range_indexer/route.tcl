@@ -1,0 +1,7 @@
+# =============================================================================
+# route.tcl  Indexer top detailed routing settings
+# =============================================================================
+
+# Signal wires run on M2 to M7, and M1 is reached only inside cell pins.
+set ::route_bottom_layer M2
+set ::route_top_layer    M7
