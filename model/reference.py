@@ -36,6 +36,7 @@ OP_EVENT = 3
 OP_SYNC = 4
 OP_IDLE = 5
 OP_CASE = 6
+OP_HOLD = 7
 
 MASK32 = 0xFFFFFFFF
 
@@ -290,6 +291,10 @@ class CaseFile:
     def idle(self, cycles):
         self.lines.append(f"{OP_IDLE:08x} {cycles:08x}")
 
+    def hold(self, cycles):
+        # The counting stage returns no credit for this many cycles.
+        self.lines.append(f"{OP_HOLD:08x} {cycles:08x}")
+
     def event(self, present, keys, tag=None):
         if tag is None:
             tag = self.tag
@@ -344,13 +349,6 @@ class CaseFile:
         path = Path(folder) / self.name
         path.write_text("\n".join(self.lines) + "\n")
         return path
-
-
-def between(generator, bounds, index, low=0, high=MASK32):
-    """A key in the slot index of sorted bounds."""
-    lower = low if index == 0 else bounds[index - 1]
-    upper = high if index == len(bounds) else bounds[index] - 1
-    return generator.randint(lower, max(lower, upper))
 
 
 # =============================================================================
@@ -531,20 +529,6 @@ def order_case():
     for key in (0, 1, 4, 5, 6, MASK32 - 1, MASK32):
         out.event(1 << 4, [0, 0, 0, 0, key, 0, 0, 0])
 
-    out.case("second-level node selection")
-    bounds = [0x1000 * (k + 1) for k in range(7)]
-    out.root(5, bounds, [None] * 8)
-    for r in range(8):
-        out.level2(5, r, [0x1000 * r + 0x200 * (k + 1) for k in range(7)])
-        for s2 in range(8):
-            out.level2_pointer(5, 8 * r + s2, pointer(1 + (r + s2) % 3, (r + 3 * s2) % 8))
-    out.list_rows(5, 1, 0, 8)
-    out.sync()
-    for r in range(8):
-        for s2 in (0, 3, 7):
-            key = 0x1000 * r + 0x200 * s2 + generator.randint(0, 0x1FF)
-            out.event(1 << 5, [0, 0, 0, 0, 0, key, 0, 0])
-
     out.case("third-level node and pointer layout")
     out.root(6, [0x100, 0x200, 0x300, 0x400, 0x500, 0x600, 0x700], [None] * 8)
     out.level2(6, 2, [0x240, 0x250, 0x260, 0x270, 0x280, 0x290, 0x2A0])
@@ -649,68 +633,145 @@ def multiword_case():
 
 
 # =============================================================================
+# Hit FIFO watermark
+# =============================================================================
+
+# ID counts of the three levels for key 0xFFFFFFFF, which takes slot 7 at
+# every level while the second level is empty.  Their beats write one, two
+# or three entries, some end on beats of 5, 6, 9, 10 and 11 IDs, and the
+# order gives every bank all three write sizes over the three rounds.
+WATERMARK_COUNTS = ((63, 0, 0), (63, 63, 63), (40, 40, 37), (40, 40, 38),
+                    (40, 40, 39), (63, 63, 0), (45, 41, 0), (57, 0, 46))
+WATERMARK_BASES = (3, 250, 70)
+
+
+def watermark_case(model):
+    """Continues from the multiword tables.  In each round every bank gets
+    other counts and its hit FIFO fills while the link has no credits."""
+    out = CaseFile("watermark.hex", model)
+    for round_number in range(3):
+        out.case(f"round {round_number}: link stalled while the hit FIFOs fill")
+        for bank in range(BANKS):
+            counts = WATERMARK_COUNTS[(bank + 3 * round_number) % len(WATERMARK_COUNTS)]
+            base = bank_base(bank)
+            out.write(base + ROOT_POINTER + 7, pointer(counts[0], WATERMARK_BASES[0]))
+            out.level2_pointer(bank, 63, pointer(counts[1], WATERMARK_BASES[1]))
+            out.row64(bank, POINTER_ROW, 127, pointer(counts[2], WATERMARK_BASES[2]) << 48)
+        out.sync()
+        for _ in range(6):
+            out.event(0xFF, [MASK32] * BANKS)
+        out.hold(300)
+    return out
+
+
+# =============================================================================
 # Sustained workload tables
 # =============================================================================
 
-def workload_case(events=256):
+# List rows of the workload.  Each row number mixes ones and zeros, so a
+# base bit stuck either way moves a list onto a row that was never written.
+WORKLOAD_ROWS = (0x5A, 0xA5, 0x3C, 0xC3, 0x69, 0x96, 0x0F, 0xF0)
+
+
+def edge_keys(bounds):
+    """Keys on both sides of each boundary, which change the slot if any bit
+    of that boundary is wrong."""
+    keys = []
+    for bound in bounds:
+        keys += [(bound - 1) & MASK32, bound]
+    return keys
+
+
+def flip_keys(bounds):
+    """Keys that differ from a boundary in one bit, which settle its compare
+    at every level of the comparator tree."""
+    return [bound ^ (1 << bit) for bound in bounds for bit in range(32)]
+
+
+def sorted_sample(generator, low, high, count=7):
+    return sorted(generator.sample(range(low, high + 1), count))
+
+
+def workload_case(random_events=256):
     generator = random.Random(53)
     out = CaseFile("workload.hex", Indexer())
     model = out.model
-    deep = {}
+    pending = []
+    deep = []
 
-    # One-word lists, at most two IDs on level 1 and one on levels 2 and 3.
+    # Every flop-table word of every bank is written once, with one-word
+    # lists of at most two IDs on level 1 and one on levels 2 and 3.
     for bank in range(BANKS):
-        for level in range(LEVELS):
-            out.list_rows(bank, level, 4 * bank, 4)
-
         out.case(f"bank {bank} tree")
-        root_bounds = sorted(generator.getrandbits(32) for _ in range(7))
-        root_pointers = [pointer(generator.choice((0, 1, 2, 2)), 4 * bank + generator.randint(0, 3))
-                         for _ in range(8)]
-        out.root(bank, root_bounds, root_pointers)
+        for level, rows in enumerate((WORKLOAD_ROWS[:4], WORKLOAD_ROWS, WORKLOAD_ROWS[4:])):
+            for row in rows:
+                out.row64(bank, LIST_ROW[level], row, list_word(bank, level, row))
 
-        wide = generator.randint(0, 7)
-        low = 0 if wide == 0 else root_bounds[wide - 1]
-        high = MASK32 if wide == 7 else root_bounds[wide] - 1
-        second_bounds = sorted(generator.randint(low, high) for _ in range(7))
-        out.level2(bank, wide, second_bounds)
-        for index in range(8):
-            out.level2_pointer(bank, 8 * wide + index, pointer(generator.randint(0, 1), 4 * bank + index % 4))
+        # Root slot "wide" spans most of the keys, so the upper boundary bits
+        # of the second level are ones in some nodes and zeros in others.
+        wide = bank
+        root_bounds = sorted_sample(generator, 1, (1 << 28) - 1, wide)
+        root_bounds += sorted_sample(generator, 0xF0000000, MASK32, 7 - wide)
+        out.root(bank, root_bounds, [pointer(1 + r % 2, WORKLOAD_ROWS[r // 2]) for r in range(8)])
+        keys = edge_keys(root_bounds) + flip_keys(root_bounds)
+
+        ranges = []
         for r in range(8):
-            if r != wide:
-                out.level2_pointer(bank, 8 * r + 7, pointer(1, 4 * bank + r % 4))
+            low = 0 if r == 0 else root_bounds[r - 1]
+            high = MASK32 if r == 7 else root_bounds[r] - 1
+            bounds = sorted_sample(generator, low + 1, high)
+            out.level2(bank, r, bounds)
+            for s2 in range(8):
+                out.level2_pointer(bank, 8 * r + s2, pointer(1, WORKLOAD_ROWS[(r + s2) % 8]))
+            keys += edge_keys(bounds)
+            ranges.append((low, high, bounds))
+        for k in range(7):
+            keys += flip_keys([ranges[(k + bank) % 8][2][k]])
 
-        third = generator.randint(0, 7)
-        node = 8 * wide + third
-        node_low = low if third == 0 else second_bounds[third - 1]
-        node_high = high if third == 7 else second_bounds[third] - 1
-        third_bounds = sorted(generator.randint(node_low, max(node_low, node_high)) for _ in range(7))
-        out.node(bank, node, third_bounds)
-        out.third_pointers(bank, node, [pointer(generator.randint(0, 1), 4 * bank + index % 4)
-                                        for index in range(8)])
+        # One third-level node, in the wide root slot
+        bounds = ranges[wide][2]
+        third = generator.randint(1, 6)
+        node_low = bounds[third - 1]
+        node_high = bounds[third] - 1
+        third_bounds = sorted(generator.randint(node_low + 1, max(node_low + 1, node_high)) for _ in range(7))
+        out.node(bank, 8 * wide + third, third_bounds)
+        out.third_pointers(bank, 8 * wide + third, [pointer(1, WORKLOAD_ROWS[4 + s3 % 4]) for s3 in range(8)])
+        keys += edge_keys(third_bounds) + flip_keys(third_bounds)
+        deep.append((node_low, node_high))
 
-        # Other third-level nodes have zero boundaries and take slot 7, so only
-        # the upper half of their second pointer row is written.
-        reached = [8 * wide + index for index in range(8) if index != third]
-        reached += [8 * r + 7 for r in range(8) if r != wide]
-        for other in reached:
-            out.write(bank_base(bank) + POINTER_ROW + 2 * (2 * other + 1) + 1,
-                      pointer(1, 4 * bank + other % 4) << 16)
-        deep[bank] = ((low, high, second_bounds), (node_low, node_high, third_bounds))
+        generator.shuffle(keys)
+        pending.append(keys)
     out.write(REG_CONTROL, 1)
     out.sync()
 
-    out.case("sample events")
-    for _ in range(events):
+    # Each event carries the next key of as many banks as fit in eight IDs.
+    out.case("boundary keys")
+    while any(pending):
+        keys = [generator.getrandbits(32) for _ in range(BANKS)]
+        present = 0
+        total = 0
+        order = list(range(BANKS))
+        generator.shuffle(order)
+        for bank in order:
+            if not pending[bank]:
+                continue
+            count = len(model.banks[bank].lookup(pending[bank][-1]))
+            assert count <= 4
+            if total + count > 8:
+                continue
+            keys[bank] = pending[bank].pop()
+            present |= 1 << bank
+            total += count
+        out.event(present, keys)
+
+    out.case("random keys")
+    for _ in range(random_events):
         keys = []
         for bank in range(BANKS):
-            choice = generator.random()
-            if choice < 0.3:
-                key = generator.getrandbits(32)
+            if generator.random() < 0.5:
+                keys.append(generator.getrandbits(32))
             else:
-                low, high, bounds = deep[bank][0 if choice < 0.6 else 1]
-                key = between(generator, bounds, generator.randint(0, 7), low, high)
-            keys.append(key)
+                keys.append(generator.randint(*deep[bank]))
         present = 0xFF
         counts = [len(hits) for hits in model.bank_hits(present, keys)]
         assert max(counts) <= 4
@@ -776,7 +837,8 @@ def main():
     if arguments.self_test:
         return 0
     Path(arguments.folder).mkdir(parents=True, exist_ok=True)
-    for case in (tables_case(), order_case(), multiword_case(), workload_case()):
+    multiword = multiword_case()
+    for case in (tables_case(), order_case(), multiword, watermark_case(multiword.model), workload_case()):
         path = case.save(arguments.folder)
         print(f"{path}: {case.cases} cases, {len(case.lines)} lines")
     return 0
