@@ -388,6 +388,81 @@ package indexer_tb_pkg;
       return hits.size();
     endfunction
 
+    // Hit entries of a lookup as its bank writes them: {last, count, IDs in
+    // lanes 3 to 0}.  Each list beat is packed into entries of four IDs, and
+    // an event without hits gives one empty end entry.
+    function automatic void bank_entry_list(input int bank, input logic [31:0] key, input bit present,
+                                            ref logic [67:0] entries [$]);
+      logic [15:0] pointers [3];
+      logic [15:0] beat [$];
+      logic [63:0] ids;
+      int counts [3];
+      int words, lane;
+      entry_t value;
+      entries.delete();
+      words = 1;
+      for (int level = 0; level < LEVELS; level++)
+        counts[level] = 0;
+      if (present) begin
+        bank_pointers(bank, key, pointers);
+        for (int level = 0; level < LEVELS; level++) begin
+          counts[level] = int'(pointers[level][15:8]);
+          if ((counts[level] + 3) / 4 > words)
+            words = (counts[level] + 3) / 4;
+        end
+      end
+      for (int word = 0; word < words; word++) begin
+        beat.delete();
+        for (int level = 0; level < LEVELS; level++) begin
+          if (4 * word >= counts[level])
+            continue;
+          value = table_value(bank, KIND_LIST + level, (int'(pointers[level][7:0]) + word) % 256);
+          for (lane = 0; lane < 4 && 4 * word + lane < counts[level]; lane++)
+            beat.push_back(value[16*lane +: 16]);
+        end
+        if (beat.size() == 0)
+          entries.push_back(68'h0);
+        for (int first = 0; first < beat.size(); first += 4) begin
+          ids = '0;
+          for (lane = 0; lane < 4 && first + lane < beat.size(); lane++)
+            ids[16*lane +: 16] = beat[first + lane];
+          entries.push_back({1'b0, 3'(lane), ids});
+        end
+      end
+      entries[entries.size() - 1][67] = 1'b1;
+    endfunction
+
+    // Hit entries that a lookup puts into its bank's hit FIFO.  Bit k - 1 of
+    // sizes is set when one of its beats writes k entries.
+    function automatic void bank_entries(input int bank, input logic [31:0] key, input bit present,
+                                         output int entries, output logic [2:0] sizes);
+      logic [15:0] pointers [3];
+      int counts [3];
+      int words, ids, written;
+      entries = 0;
+      sizes   = '0;
+      words   = 1;
+      for (int level = 0; level < LEVELS; level++)
+        counts[level] = 0;
+      if (present) begin
+        bank_pointers(bank, key, pointers);
+        for (int level = 0; level < LEVELS; level++) begin
+          counts[level] = int'(pointers[level][15:8]);
+          if ((counts[level] + 3) / 4 > words)
+            words = (counts[level] + 3) / 4;
+        end
+      end
+      for (int word = 0; word < words; word++) begin
+        ids = 0;
+        for (int level = 0; level < LEVELS; level++)
+          if (counts[level] > 4 * word)
+            ids += counts[level] - 4 * word > 4 ? 4 : counts[level] - 4 * word;
+        written = ids == 0 ? 1 : (ids + 3) / 4;
+        entries += written;
+        sizes[written - 1] = 1'b1;
+      end
+    endfunction
+
     // Ends of the bank's part of an event's IDs that agree with got from
     // position start, over every mix of old and new values that the event may
     // see.  More than five open changes are taken in order only.

@@ -28,6 +28,7 @@ module range_indexer_tb;
   localparam logic [31:0] OP_SYNC  = 32'd4;
   localparam logic [31:0] OP_IDLE  = 32'd5;
   localparam logic [31:0] OP_CASE  = 32'd6;
+  localparam logic [31:0] OP_HOLD  = 32'd7;
 
   // ===========================================================================
   // Device under test
@@ -35,8 +36,8 @@ module range_indexer_tb;
 
   logic         core_clk      = 1'b0;
   logic         mgmt_clk      = 1'b0;
-  logic         core_rst_n    = 1'b0;
-  logic         mgmt_rst_n    = 1'b0;
+  logic         core_rst_n    = 1'b1;
+  logic         mgmt_rst_n    = 1'b1;
   logic         ev_valid      = 1'b0;
   wire          ev_ready;
   logic [15:0]  ev_tag        = '0;
@@ -73,6 +74,13 @@ module range_indexer_tb;
   localparam real CORE_PERIOD_NS = 0.889;
 
   always #0.4445 core_clk = ~core_clk;
+
+  // Both resets fall at time zero, so that the synchronizers are cleared
+  // before the first clock edge whatever state the flops start in.
+  initial begin
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+  end
 
   always #2.5 mgmt_clk = ~mgmt_clk;
 
@@ -185,6 +193,19 @@ module range_indexer_tb;
   longint      credit_due [$];
   int          credit_bound       = 0;
   bit          overflow_possible  = 1'b0;
+  int          credit_early       = 0;
+  bit          extra_credit_armed = 1'b0;
+  longint      extra_credit_cycle = -1;
+  int          last_latency       = 0;
+
+  // A credit driven this many edges after an event's acceptance reaches the
+  // counter in the same cycle as that event's beat, when nothing holds it.
+  localparam int BEAT_CREDIT_LEAD = 12;
+
+  // Entries that a bank can hold past its pipeline: the hit FIFO at its
+  // largest allowed depth, the output register and the merge buffer
+  localparam int BANK_ENTRY_ROOM = 32 + 1 + 6;
+  logic [2:0]  watermark_cover [BANKS];
 
   // ===========================================================================
   // Scoreboard
@@ -218,6 +239,10 @@ module range_indexer_tb;
       event_record.first_open[bank] = model.first_uncommitted(bank);
     inflight.push_back(event_record);
     accepted_events++;
+    if (extra_credit_armed) begin
+      extra_credit_cycle = core_cycle + BEAT_CREDIT_LEAD;
+      extra_credit_armed = 1'b0;
+    end
     if (first_accept_cycle < 0)
       first_accept_cycle = core_cycle;
     if (core_cycle >= window_start && core_cycle < window_end)
@@ -314,6 +339,7 @@ module range_indexer_tb;
     check_event(head);
     // The beat was put on the link by the edge before this one.
     latency = int'(core_cycle - head.accepted - 1);
+    last_latency = latency;
     if (latency > latency_max)
       latency_max = latency;
     if (head.accepted >= window_start && head.accepted < window_end && latency > window_latency)
@@ -442,6 +468,8 @@ module range_indexer_tb;
         end
       end
     end
+    if (core_cycle == extra_credit_cycle)
+      drive_credit = 1'b1;
     hit_credit <= drive_credit;
 
     // Events
@@ -468,7 +496,9 @@ module range_indexer_tb;
 
   // The reset is released just after this edge. The counting stage grants
   // its first credit for the third edge after the release, the earliest that
-  // the top's synchronized reset lets its counter take.
+  // the top's synchronized reset lets its counter take.  In test mode the
+  // synchronizers are bypassed, and credit_early credits come on the edges
+  // before.
   task automatic release_edge();
     core_reset_active  = 1'b0;
     core_release_cycle = core_cycle;
@@ -476,9 +506,11 @@ module range_indexer_tb;
     first_accept_cycle = -1;
     reset_credit_noise = 1'b0;
     credit_grant_left  = 0;
-    for (int i = 0; i < credit_pool; i++)
+    for (int i = 1; i < credit_early; i++)
+      credit_due.push_back(core_cycle + longint'(i));
+    for (int i = 0; i < credit_pool - credit_early; i++)
       credit_due.push_back(core_cycle + longint'(2 + credit_start + i));
-    hit_credit <= 1'b0;
+    hit_credit <= credit_early > 0;
   endtask
 
   always @(posedge core_clk) begin
@@ -702,6 +734,8 @@ module range_indexer_tb;
   endfunction
 
   always @(posedge mgmt_clk) begin
+    bit start;
+    start = 1'b0;
     if (output_checks) begin
       if (mgmt_reset_active && reg_ack !== 1'b0)
         fail("reg_ack high at an edge during the management reset");
@@ -716,34 +750,11 @@ module range_indexer_tb;
     case (master_state)
       MASTER_IDLE: begin
         reg_req <= 1'b0;
-        if (request_valid && mgmt_reset_active && !request_early) begin
+        take_posted();
+        if (request_valid && mgmt_reset_active && !request_early)
           finish_request(1'b1);
-        end else if (request_valid) begin
-          reg_req           <= 1'b1;
-          reg_write         <= request_write;
-          reg_addr          <= request_address;
-          reg_wdata         <= request_data;
-          request_cycles    = 0;
-          request_change    = -1;
-          last_request_time = $realtime;
-          request_issued    = model.next_change;
-          request_early     = 1'b0;
-          if (request_pulse > 0) begin
-            master_state = MASTER_PULSE;
-          end else begin
-            master_state = MASTER_REQUEST;
-            if (request_write) begin
-              request_change = model.model_write(request_address, request_data);
-              if (request_change == -2)
-                fail($sformatf("bench error: commit to %04h over staging words it never wrote", request_address));
-              master_write_open = 1'b1;
-              master_address    = request_address;
-              master_data       = request_data;
-              if (request_address == REG_CONTROL && request_data[0])
-                ev_ready_forbidden = 1'b0;
-            end
-          end
-        end
+        else if (request_valid)
+          start = 1'b1;
       end
 
       MASTER_REQUEST: begin
@@ -779,6 +790,9 @@ module range_indexer_tb;
       MASTER_RELEASE: begin
         if (mgmt_reset_active || reg_ack === 1'b0) begin
           finish_request(1'b0);
+          // A posted write goes out on this edge, since reg_ack has fallen.
+          take_posted();
+          start = request_valid && !mgmt_reset_active;
         end else begin
           request_cycles++;
           if (request_cycles > 2)
@@ -794,12 +808,65 @@ module range_indexer_tb;
         end
       end
     endcase
+
+    if (start) begin
+      reg_req           <= 1'b1;
+      reg_write         <= request_write;
+      reg_addr          <= request_address;
+      reg_wdata         <= request_data;
+      request_cycles    = 0;
+      request_change    = -1;
+      last_request_time = $realtime;
+      request_issued    = model.next_change;
+      request_early     = 1'b0;
+      if (request_pulse > 0) begin
+        master_state = MASTER_PULSE;
+      end else begin
+        master_state = MASTER_REQUEST;
+        if (request_write) begin
+          request_change = model.model_write(request_address, request_data);
+          if (request_change == -2)
+            fail($sformatf("bench error: commit to %04h over staging words it never wrote", request_address));
+          master_write_open = 1'b1;
+          master_address    = request_address;
+          master_data       = request_data;
+          if (request_address == REG_CONTROL && request_data[0])
+            ev_ready_forbidden = 1'b0;
+        end
+      end
+    end
   end
+
+  // Writes posted by the case files go out back to back, each on the edge
+  // at which the acknowledge of the one before is seen low.
+  logic [15:0] posted_address [$];
+  logic [31:0] posted_data [$];
+
+  function automatic void take_posted();
+    if (request_valid || posted_address.size() == 0)
+      return;
+    request_write   = 1'b1;
+    request_address = posted_address.pop_front();
+    request_data    = posted_data.pop_front();
+    request_fast    = 1'b1;
+    request_early   = 1'b0;
+    request_pulse   = 0;
+    request_valid   = 1'b1;
+  endfunction
+
+  task automatic post_write(logic [15:0] address, logic [31:0] data);
+    posted_address.push_back(address);
+    posted_data.push_back(data);
+  endtask
+
+  task automatic wait_posted();
+    wait (posted_address.size() == 0 && !request_valid);
+  endtask
 
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             input bit fast, input bit early,
                             output logic [31:0] rdata, output bit aborted);
-    wait (!request_valid);
+    wait (posted_address.size() == 0 && !request_valid);
     request_write   = write;
     request_address = address;
     request_data    = data;
@@ -915,15 +982,24 @@ module range_indexer_tb;
   endfunction
 
   task automatic write_row(int bank, int kind, int row, logic [63:0] value, bit fast = 1'b1,
-                           bit lower = 1'b1);
-    if (lower)
+                           bit lower = 1'b1, bit posted = 1'b0);
+    if (lower && posted)
+      post_write(row_address(bank, kind, row), value[31:0]);
+    else if (lower)
       write_register(row_address(bank, kind, row), value[31:0], fast);
-    write_register(row_address(bank, kind, row) + 16'd1, value[63:32], fast);
+    if (posted)
+      post_write(row_address(bank, kind, row) + 16'd1, value[63:32]);
+    else
+      write_register(row_address(bank, kind, row) + 16'd1, value[63:32], fast);
   endtask
 
-  task automatic write_node(int bank, int node, logic [31:0] bounds [7], bit fast = 1'b1);
+  task automatic write_node(int bank, int node, logic [31:0] bounds [7], bit fast = 1'b1,
+                            bit posted = 1'b0);
     for (int word = 0; word < 7; word++)
-      write_register(node_address(bank, node, word), bounds[word], fast);
+      if (posted)
+        post_write(node_address(bank, node, word), bounds[word]);
+      else
+        write_register(node_address(bank, node, word), bounds[word], fast);
   endtask
 
   // Polls STATUS until every PENDING bit is clear.
@@ -1005,6 +1081,35 @@ module range_indexer_tb;
     credit_pool = pool;
   endtask
 
+  // The counting stage keeps its credits for some cycles.  A bank whose
+  // entries in flight then exceed what it can hold beyond its pipeline has
+  // met its hit FIFO watermark, with beats of the entry sizes that its
+  // events write.
+  task automatic hold_credits(int cycles);
+    longint beats_before;
+    int entries, demand;
+    logic [2:0] sizes, bank_sizes;
+    string text;
+    credit_hold  = 1'b1;
+    beats_before = beats_seen;
+    repeat (cycles) @(posedge core_clk);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      // Each beat takes at most one entry of a bank.
+      demand     = -int'(beats_seen - beats_before);
+      bank_sizes = '0;
+      foreach (inflight[i]) begin
+        model.bank_entries(bank, inflight[i].key[bank], inflight[i].present[bank], entries, sizes);
+        demand     += entries;
+        bank_sizes |= sizes;
+      end
+      if (demand > BANK_ENTRY_ROOM)
+        watermark_cover[bank] |= bank_sizes;
+      text = {text, $sformatf(" %0d", demand)};
+    end
+    note($sformatf("credits held %0d cycles, entries past each bank's pipeline:%s", cycles, text));
+    credit_hold = 1'b0;
+  endtask
+
   task automatic set_lookup(bit enable);
     write_register(REG_CONTROL, {31'b0, enable});
   endtask
@@ -1066,17 +1171,17 @@ module range_indexer_tb;
 
     for (int level = 0; level < (deep ? LEVELS : 1); level++)
       for (int r = 0; r < rows; r++)
-        write_row(bank, KIND_LIST + level, r, list_word(bank, level, r));
+        write_row(bank, KIND_LIST + level, r, list_word(bank, level, r), 1'b1, 1'b1, 1'b1);
 
     sorted_bounds(32'h0, 32'hFFFF_FFFF, root);
     add_keys(bank, root);
     key_pool[bank].push_back(32'h0);
     key_pool[bank].push_back(32'hFFFF_FFFF);
     for (int k = 0; k < 7; k++)
-      write_register(bank_base(bank) + 16'(k), root[k]);
+      post_write(bank_base(bank) + 16'(k), root[k]);
     for (int r = 0; r < 8; r++) begin
       count = narrow ? random_below(3) : random_below(4 * rows + 1);
-      write_register(bank_base(bank) + 16'h0008 + 16'(r), 32'(make_pointer(count, random_below(rows))));
+      post_write(bank_base(bank) + 16'h0008 + 16'(r), 32'(make_pointer(count, random_below(rows))));
     end
     if (!deep)
       return;
@@ -1087,14 +1192,14 @@ module range_indexer_tb;
     sorted_bounds(low, high, second);
     add_keys(bank, second);
     for (int k = 0; k < 7; k++)
-      write_register(bank_base(bank) + 16'h0040 + 16'(8 * wide + k), second[k]);
+      post_write(bank_base(bank) + 16'h0040 + 16'(8 * wide + k), second[k]);
     for (int s = 0; s < 8; s++) begin
       count = narrow ? random_below(2) : random_below(4 * rows + 1);
-      write_register(bank_base(bank) + 16'h0080 + 16'(8 * wide + s), 32'(make_pointer(count, random_below(rows))));
+      post_write(bank_base(bank) + 16'h0080 + 16'(8 * wide + s), 32'(make_pointer(count, random_below(rows))));
     end
     for (int r = 0; r < 8; r++)
       if (r != wide)
-        write_register(bank_base(bank) + 16'h0080 + 16'(8 * r + 7), 32'(make_pointer(1, r % rows)));
+        post_write(bank_base(bank) + 16'h0080 + 16'(8 * r + 7), 32'(make_pointer(1, r % rows)));
 
     pick = random_below(8);
     node = 8 * wide + pick;
@@ -1102,20 +1207,20 @@ module range_indexer_tb;
     node_high = pick == 7 ? high : second[pick] - 1;
     sorted_bounds(node_low, node_high, third);
     add_keys(bank, third);
-    write_node(bank, node, third);
+    write_node(bank, node, third, 1'b1, 1'b1);
     for (int half = 0; half < 2; half++) begin
       for (int lane = 0; lane < 4; lane++) begin
         count = narrow ? random_below(2) : random_below(4 * rows + 1);
         row[16*lane +: 16] = make_pointer(count, random_below(rows));
       end
-      write_row(bank, KIND_POINTER_ROW, 2 * node + half, row);
+      write_row(bank, KIND_POINTER_ROW, 2 * node + half, row, 1'b1, 1'b1, 1'b1);
     end
     // Nodes with zero boundaries take slot 7 only, in the upper half.
     for (int other = 0; other < 64; other++) begin
       if (other == node || !((other / 8 == wide) || (other % 8 == 7)))
         continue;
       row = {make_pointer(1, other % rows), 48'h0};
-      write_row(bank, KIND_POINTER_ROW, 2 * other + 1, row, 1'b1, 1'b0);
+      write_row(bank, KIND_POINTER_ROW, 2 * other + 1, row, 1'b1, 1'b0, 1'b1);
     end
   endtask
 
@@ -1155,14 +1260,15 @@ module range_indexer_tb;
           position += 2;
         end
         OP_WRITE: begin
-          if (!collect)
+          if (!collect && !dirty)
             drain();
           address = case_words[position + 1];
-          write_register(address[15:0], case_words[position + 2]);
+          post_write(address[15:0], case_words[position + 2]);
           dirty = 1'b1;
           position += 3;
         end
         OP_READ: begin
+          wait_posted();
           drain();
           address = case_words[position + 1];
           data    = case_words[position + 2];
@@ -1218,10 +1324,15 @@ module range_indexer_tb;
           repeat (int'(case_words[position + 1])) @(posedge core_clk);
           position += 2;
         end
+        OP_HOLD: begin
+          hold_credits(int'(case_words[position + 1]));
+          position += 2;
+        end
         default:
           fail($sformatf("%s: unknown record %08h at word %0d", path, case_words[position], position));
       endcase
     end
+    wait_posted();
     if (!collect)
       drain();
   endtask
@@ -1389,6 +1500,15 @@ module range_indexer_tb;
     credit_latency = 2;
     resend(0, 48);
     drain();
+
+    // Every bank's hit FIFO filled by beats of one, two and three entries
+    foreach (watermark_cover[bank])
+      watermark_cover[bank] = '0;
+    run_case_file("tests/cases/watermark.hex", 1'b0);
+    foreach (watermark_cover[bank])
+      if (watermark_cover[bank] != 3'b111)
+        fail($sformatf("bank %0d: beats of sizes %03b filled its hit FIFO, not all three",
+                       bank, watermark_cover[bank]));
     wait_credits_home();
     expect_credits(32'd40);
     note($sformatf("multiword: %0d events, %0d beats, largest latency %0d cycles",
@@ -1481,6 +1601,25 @@ module range_indexer_tb;
     drain();
     wait_credits_home();
     expect_credits(32'd63);
+    expect_register(REG_STATUS, 32'h0);
+
+    // A 64th credit in the cycle of a beat is kept, because the beat takes
+    // its credit first.  The beat's own credit, returned with no beat, is
+    // then dropped.
+    credit_hold        = 1'b1;
+    extra_credit_armed = 1'b1;
+    send_empty(1);
+    drain();
+    if (last_latency != BEAT_CREDIT_LEAD + 2)
+      fail($sformatf("bench error: the beat left %0d cycles after its event, so the 64th credit missed it",
+                     last_latency));
+    expect_credits(32'd63);
+    expect_register(REG_STATUS, 32'h0);
+    credit_hold = 1'b0;
+    wait_credits_home();
+    expect_credits(32'd63);
+    expect_register(REG_STATUS, 32'h0001_0000);
+    write_register(REG_STATUS, 32'h0001_0000);
     expect_register(REG_STATUS, 32'h0);
 
     // A credit past 63 is dropped and sets the sticky bit.
@@ -1765,6 +1904,30 @@ module range_indexer_tb;
     drain();
     wait_credits_home();
     expect_credits(32'(credit_pool));
+
+    // Test mode bypasses the reset synchronizers, so the counter takes the
+    // credits of the first two edges after the release, which the
+    // synchronizer drops in functional mode.
+    @(posedge core_clk);
+    #0.1;
+    scan_mode    = 1'b1;
+    credit_early = 2;
+    credit_pool  = credit_pool + credit_early;
+    core_reset_pulse(6, 1'b0, 1'b0);
+    credit_early = 0;
+    first_access();
+    expect_credits(32'(credit_pool));
+    set_lookup(1'b1);
+    traffic_mode = TRAFFIC_RANDOM;
+    repeat (300) @(posedge core_clk);
+    if (first_accept_cycle < 0)
+      miss("no event accepted in test mode");
+    drain();
+    wait_credits_home();
+    expect_credits(32'(credit_pool));
+    @(posedge core_clk);
+    #0.1;
+    scan_mode = 1'b0;
   endtask
 
   // Management reset alone in mid-traffic

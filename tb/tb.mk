@@ -13,19 +13,29 @@ TB_THREADS ?= 3
 TB_RTL      = $(wildcard rtl/macros/*.v rtl/common/*.sv rtl/bank/*.sv rtl/top/*.sv)
 TB_BINARY   = $(TB_BUILD)/verilator/$(TB_TOP)
 
+# The bank's own bench, an extra bench of the bank's sign-off
+BANK_TB_TOP    = lookup_bank_tb
+BANK_TB_FILES  = tb/indexer_tb_pkg.sv tb/lookup_bank_tb.sv
+BANK_TB_RTL    = $(wildcard rtl/macros/*.v rtl/common/*.sv rtl/bank/*.sv)
+BANK_TB_BINARY = $(TB_BUILD)/verilator_bank/$(BANK_TB_TOP)
+
 # Runs and their plusargs
 TB_RUNS         = workload tables multiword credits updates core_reset mgmt_reset seed1 seed2 seed3
-tb_args         = $(if $(filter seed%,$(1)),+test=random +seed=$(patsubst seed%,%,$(1)),+test=$(1))
+BANK_TB_RUNS    = bank1 bank2
+tb_args         = $(if $(filter seed%,$(1)),+test=random +seed=$(patsubst seed%,%,$(1)),$(if \
+                  $(filter bank%,$(1)),+test=bank +seed=$(patsubst bank%,%,$(1)),+test=$(1)))
+tb_binary       = $(if $(filter bank%,$(1)),$(BANK_TB_BINARY),$(TB_BINARY))
 
 XCHECK_TOP      = range_indexer_xcheck
 XCHECK_FILES    = tb/xcheck.sv
 
-.PHONY: tb tb-build tb-cases tb-cases-check tb-four-state tb-xcheck $(TB_RUNS:%=tb-%) $(TB_RUNS:%=tb-four-state-%)
+.PHONY: tb tb-build tb-cases tb-cases-check tb-four-state tb-xcheck tb-xcheck-bad \
+        $(TB_RUNS:%=tb-%) $(BANK_TB_RUNS:%=tb-%) $(TB_RUNS:%=tb-four-state-%)
 
 # -----------------------------------------------------------------------------
 # Verilator
 # -----------------------------------------------------------------------------
-tb-build: $(TB_BINARY)
+tb-build: $(TB_BINARY) $(BANK_TB_BINARY)
 
 $(TB_BINARY): $(TB_FILES) $(TB_RTL)
 	@mkdir -p $(TB_BUILD)
@@ -34,10 +44,17 @@ $(TB_BINARY): $(TB_FILES) $(TB_RTL)
 	    $(TB_FILES) $(TB_RTL) > $(TB_BUILD)/verilator.log 2>&1 \
 	    || { tail -n 30 $(TB_BUILD)/verilator.log; exit 1; }
 
+$(BANK_TB_BINARY): $(BANK_TB_FILES) $(BANK_TB_RTL)
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module $(BANK_TB_TOP) -Mdir $(TB_BUILD)/verilator_bank -o $(BANK_TB_TOP) -j $(TB_THREADS) \
+	    $(BANK_TB_FILES) $(BANK_TB_RTL) > $(TB_BUILD)/verilator_bank.log 2>&1 \
+	    || { tail -n 30 $(TB_BUILD)/verilator_bank.log; exit 1; }
+
 # One run in the shell: its log must end in BENCH PASS.
 define tb_run
 start=$$(date +%s%N); \
-$(TB_BINARY) $(call tb_args,$(1)) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/logs/$(1).log 2>&1; \
+$(call tb_binary,$(1)) $(call tb_args,$(1)) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/logs/$(1).log 2>&1; \
 milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 grep -E "^(FIGURE|BENCH FAIL)" $(TB_BUILD)/logs/$(1).log; \
 if [ "$$(grep -v "^- " $(TB_BUILD)/logs/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
@@ -51,10 +68,14 @@ $(TB_RUNS:%=tb-%): tb-%: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/logs
 	@failed=0; $(call tb_run,$*); exit $$failed
 
-# Every run, whatever the earlier ones gave
-tb: $(TB_BINARY)
+$(BANK_TB_RUNS:%=tb-%): tb-%: $(BANK_TB_BINARY)
 	@mkdir -p $(TB_BUILD)/logs
-	@failed=0; $(foreach run,$(TB_RUNS),$(call tb_run,$(run));) exit $$failed
+	@failed=0; $(call tb_run,$*); exit $$failed
+
+# Every run, whatever the earlier ones gave
+tb: $(TB_BINARY) $(BANK_TB_BINARY)
+	@mkdir -p $(TB_BUILD)/logs
+	@failed=0; $(foreach run,$(TB_RUNS) $(BANK_TB_RUNS),$(call tb_run,$(run));) exit $$failed
 
 # -----------------------------------------------------------------------------
 # Four-state simulator
@@ -82,12 +103,29 @@ tb-four-state: $(TB_BUILD)/files.f
 	@failed=0; $(foreach run,$(TB_RUNS),$(call tb_four_state_run,$(run));) exit $$failed
 
 # No control output of the top is unknown after reset.
+define xcheck_run
+$(call four_state_sim,$(1),$(XCHECK_TOP),1,$(XCHECK_FILES)) > $(2) 2>&1; \
+status=$$?; tail -n 3 $(2); \
+[ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ]
+endef
+
 tb-xcheck: $(TB_BUILD)/files.f
 	@mkdir -p $(TB_BUILD)/four_state
-	$(call four_state_sim,$(TB_BUILD)/files.f,$(XCHECK_TOP),1,$(XCHECK_FILES)) \
-	    > $(TB_BUILD)/four_state/xcheck.log 2>&1; \
-	status=$$?; tail -n 3 $(TB_BUILD)/four_state/xcheck.log; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(TB_BUILD)/four_state/xcheck.log)" = "BENCH PASS" ]
+	$(call xcheck_run,$(TB_BUILD)/files.f,$(TB_BUILD)/four_state/xcheck.log)
+
+# The same check on a copy of the RTL in which the lookup enable bit has lost
+# its reset, so ev_ready is unknown from the end of initialization until
+# CONTROL is written. This target must fail with ev_ready unknown.
+XCHECK_BAD = $(TB_BUILD)/xcheck_bad
+
+$(XCHECK_BAD)/files.f: rtl/top/reg_core.sv $(TB_RTL)
+	@mkdir -p $(XCHECK_BAD)
+	sed 's/lookup_enable <= 1.b0;/lookup_enable <= lookup_enable;/' $< > $(XCHECK_BAD)/reg_core.sv
+	grep -q 'lookup_enable <= lookup_enable;' $(XCHECK_BAD)/reg_core.sv
+	@printf "%s\n" $(filter-out $<,$(TB_RTL)) $(XCHECK_BAD)/reg_core.sv > $@
+
+tb-xcheck-bad: $(XCHECK_BAD)/files.f
+	$(call xcheck_run,$<,$(XCHECK_BAD)/xcheck.log)
 
 # -----------------------------------------------------------------------------
 # Directed cases
