@@ -13,6 +13,8 @@ all: ci
 include flow/flow.mk
 include flow/route.mk
 include flow/checks.mk
+include flow/flat.mk
+include dft/dft.mk
 include tb/tb.mk
 include model/model.mk
 
@@ -20,12 +22,63 @@ include model/model.mk
 # Sign-off configurations
 # -----------------------------------------------------------------------------
 SIGNOFF_LEVELS = lookup_bank range_indexer
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: $(SIGNOFF_LEVELS:%=%-function) $(SIGNOFF_LEVELS:%=%-early)
 $(SIGNOFF_LEVELS:%=%-function): %-function:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) \
 	    --out $(BUILD_DIR)/signoff/$*.function
+
+# -----------------------------------------------------------------------------
+# Feed points
+# -----------------------------------------------------------------------------
+# The top's grid stage writes the bumps' feed points and the landings of its
+# via stacks on the bank. The sign-off configurations hold copies of them.
+FEED_POINTS = lookup_bank:bank_sources range_indexer:feed_points
+feed_point_source = "the top's power grid stage"
+
+.PHONY: power-sources power-sources-check
+power-sources power-sources-check: $(BUILD_DIR)/range_indexer/2_2_pdn.odb
+	@for entry in $(FEED_POINTS); do \
+	    $(PYTHON) scripts/power_sources.py $(if $(filter %-check,$@),--check) \
+	        --points $(BUILD_DIR)/range_indexer/reports/$${entry#*:}.toml \
+	        --config signoff/$${entry%%:*}.toml --source $(feed_point_source) || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS, the sign-off command on each and
+# the project's own measurements. The bank runs first, since the top's levels
+# check reads its verdict. A failing run does not stop the others, and the
+# table of figures is written whatever the verdicts.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff $(SIGNOFF_LEVELS:%=%-signoff) signoff-table
+# The command records its main figures in runs/signoff.csv, which is
+# committed with the change that moved them.
+lookup_bank-signoff: lookup_bank-gds power-sources-check
+range_indexer-signoff: range_indexer-gds lookup_bank-views power-sources-check
+$(SIGNOFF_LEVELS:%=%-signoff): %-signoff:
+	@mkdir -p $(BUILD_DIR)/signoff
+	@echo "signoff    $*"
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > $(BUILD_DIR)/signoff/$*.log 2>&1; \
+	    echo $$? > $(BUILD_DIR)/signoff/$*.status; tail -n 1 $(BUILD_DIR)/signoff/$*.log
+
+# The project's own measurements of what the command does not judge
+SIGNOFF_MEASURES = lookup_bank-figures range_indexer-figures \
+                   lookup_bank-scan-flush range_indexer-scan-flush \
+                   lookup_bank-clock-report range_indexer-clock-report \
+                   flat-timing
+
+signoff:
+	$(MAKE) lookup_bank-signoff
+	$(MAKE) range_indexer-signoff
+	$(MAKE) -k $(SIGNOFF_MEASURES)
+	@for level in $(SIGNOFF_LEVELS); do \
+	    printf "%-14s %s\n" $$level "$$(tail -n 1 $(BUILD_DIR)/signoff/$$level.log)"; \
+	    [ "$$(cat $(BUILD_DIR)/signoff/$$level.status)" = 0 ] || failed=1; \
+	done; exit $${failed:-0}
 
 # -----------------------------------------------------------------------------
 # Continuous integration
