@@ -14,13 +14,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # -----------------------------------------------------------------------------
 # Rails and M5 straps serve the top's own rows in the bands, channels, spine
-# and margins. The M8 straps run east to west across every bank at a pitch
+# and margins. The M5 straps start 3 um in, so that the last one stands over
+# 4 um from the east edge. At an offset of 1.5 um it stood at the edge, and
+# its stacks to M8 took the tracks of the hit pins, where the router left
+# shorts. The M8 straps run east to west across every bank at a pitch
 # of 10 um per net and the M9 straps north to south, and the M9 straps are
 # the top's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
