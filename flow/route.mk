@@ -28,13 +28,18 @@ block_gds     = $(foreach block,$($(1)_BLOCKS),$(BUILD_DIR)/$(block)/6_final.gds
 # with a stamp of their own, so that a change to them redoes the stages too.
 route_env = FLOW_ROUTE_HOOKS=$(ROUTE_HOOKS)
 
-route_stages = 5_1_grt 5_2_route 6_final
+# Levels in ECO_LEVELS get a timing ECO on their routed database before
+# fill (flow/common/eco.tcl).
+ECO_LEVELS   ?= range_indexer
+route_stages  = 5_1_grt 5_2_route 5_3_eco 6_final
+final_input   = $(BUILD_DIR)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_3_eco,5_2_route).odb
 
 # $(1) level
 define route_rules
 $(call layout_stage,$(1),5_1_grt,global_route,$(BUILD_DIR)/$(1)/4_1_cts.odb)
 $(call layout_stage,$(1),5_2_route,route,$(BUILD_DIR)/$(1)/5_1_grt.odb)
-$(call layout_stage,$(1),6_final,finish,$(BUILD_DIR)/$(1)/5_2_route.odb)
+$(if $(filter $(1),$(ECO_LEVELS)),$(call layout_stage,$(1),5_3_eco,eco,$(BUILD_DIR)/$(1)/5_2_route.odb))
+$(call layout_stage,$(1),6_final,finish,$(call final_input,$(1)))
 
 $(BUILD_DIR)/$(1)/route_settings.stamp: FORCE
 	@STAMP_SETTINGS='$$(strip $$(route_env))' $(STAMP) $$@ $(ROUTE_HOOKS) flow/common/routing.tcl
@@ -55,9 +60,10 @@ $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.gds.stamp
 	    --allow-empty '$(STREAM_EMPTY)' --output $$@ > $(BUILD_DIR)/$(1)/logs/6_final_gds.log 2>&1 \
 	    || { tail -n 30 $(BUILD_DIR)/$(1)/logs/6_final_gds.log; exit 1; }
 
-.PHONY: $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-route-pictures
+.PHONY: $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-route-pictures
 $(1)-grt:   $(BUILD_DIR)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD_DIR)/$(1)/5_2_route.odb
+$(1)-eco:   $(call final_input,$(1))
 $(1)-final: $(BUILD_DIR)/$(1)/6_final.odb
 $(1)-gds:   $(BUILD_DIR)/$(1)/6_final.gds
 $(1)-route-pictures: $(BUILD_DIR)/$(1)/5_1_grt.png $(BUILD_DIR)/$(1)/6_final.png

@@ -5,3 +5,9 @@
 # Signal wires run on M2 to M7, and M1 is reached only inside cell pins.
 set ::route_bottom_layer M2
 set ::route_top_layer    M7
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# Hold at FF keeps 5 ps after a hold buffer is taken out.
+set ::eco_hold_margin 5

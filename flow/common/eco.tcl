@@ -1,0 +1,70 @@
+# =============================================================================
+# eco.tcl  Timing ECO on the routed database
+# =============================================================================
+
+source flow/common/setup.tcl
+source flow/common/report.tcl
+source flow/common/routing.tcl
+source flow/$::flow_block/route.tcl
+
+flow_propagated_constraints
+extract_parasitics -for_timing -ext_model_file $::flow_platform/rcx_patterns.rules
+
+# -----------------------------------------------------------------------------
+# Hold buffers on setup misses
+# -----------------------------------------------------------------------------
+# Hold repair at the earlier stages, against port budgets that counted from a
+# mean arrival not yet settled, left chains of hold buffers on paths that
+# now miss setup at SS. A buffer whose output misses setup is taken out if
+# hold at FF keeps the margin after it goes. One buffer goes at a time, so
+# that each decision sees the hold slack that the last one left.
+set margin  $::eco_hold_margin
+set block   [ord::get_db_block]
+set removed 0
+set touched {}
+set names [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match hold* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+
+global_route -start_incremental
+foreach name $names {
+    set inst   [$block findInst $name]
+    set input  [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set pin_in  [get_pins $name/A]
+    set pin_out [get_pins $name/Y]
+    if {[get_property $pin_out slack_max] >= 0} continue
+    set delay [expr {[get_property $pin_out arrival_min] - [get_property $pin_in arrival_min]}]
+    if {[get_property $pin_out slack_min] - $delay < $margin} continue
+    lappend touched [[$input getNet] getName] [[$output getNet] getName]
+    remove_buffers $name
+    incr removed
+}
+puts "eco: $removed hold buffers taken off paths that miss setup"
+
+
+# Every net that lost a buffer loses its wires and is routed again, and the
+# rest keep theirs.
+detailed_placement
+check_placement -verbose
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+    -output_drc $::flow_reports/eco_drc.rpt -verbose 1
+flow_hook after_detail_route
+
+set markers [flow_check_drc $::flow_reports/eco_check_drc.rpt]
+flow_check_supplies
+
+flow_hook before_save
+flow_save
+
+flow_extracted_timing $::flow_reports/eco
