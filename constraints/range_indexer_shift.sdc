@@ -36,14 +36,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set mgmt [at_mean_arrival mgmt_clk]
 
-# Every port takes half the shift period outside. The register port, its
-# reset and scan chain 34 belong to the management clock, the rest to the core
-# clock.
-set mgmt_in  [get_ports {mgmt_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[34]}]
+# Every port but the resets takes half the shift period outside. The
+# register port and scan chain 34 belong to the management clock, the rest
+# to the core clock.
+set resets   [get_ports {core_rst_n mgmt_rst_n}]
+set mgmt_in  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[34]}]
 set mgmt_out [get_ports {reg_ack reg_rdata[*] scan_out[34]}]
 set core_in  {}
 foreach port [all_inputs -no_clocks] {
-    if {[lsearch -exact $mgmt_in $port] < 0} { lappend core_in $port }
+    if {[lsearch -exact $mgmt_in $port] < 0 && [lsearch -exact $resets $port] < 0} { lappend core_in $port }
 }
 set core_out {}
 foreach port [all_outputs] {
@@ -58,6 +59,17 @@ set_input_delay  {*}$mgmt -max 5000 $mgmt_in
 set_input_delay  {*}$mgmt -min 0    $mgmt_in
 set_output_delay {*}$mgmt -max 5000 $mgmt_out
 set_output_delay {*}$mgmt -min 0    $mgmt_out
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+# In shift the resets pass the scan-mode bypass of their synchronizers and
+# gate ev_ready, hit_valid and reg_ack with no register between, as they
+# assert through the synchronizers' clears in functional mode. Their paths
+# are bounded to one shift period instead of being timed to an edge, and
+# have no hold relation.
+set_max_delay 10000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
 
 # -----------------------------------------------------------------------------
 # Clock crossings
