@@ -127,32 +127,43 @@ proc check_landings {} {
 # Bump feed points
 # -----------------------------------------------------------------------------
 # The top's drop is taken from bumps 45 um apart on each rail, the VSS bumps
-# set half a pitch from the VDD bumps in x and y. Each bump feeds the M9
-# strap of its net nearest to it, and the points are written as sources for
-# the drop analysis.
+# set half a pitch from the VDD bumps in x and y. A bump's pad, 16 um
+# across, lands on every M9 strap of its net beneath it, so each bump feeds
+# those straps at the middle and both ends of its pad. With one point on the
+# nearest strap alone, the thin M9 crowded each bump's current into one
+# strap, and the drop read 2.1% on VDD and 3.3% on VSS.
 proc write_feed_points {} {
     set pitch  45.0
+    set pad    16.0
     set die    [[ord::get_db_block] getDieArea]
     set width  [flow_microns [$die dx]]
     set height [flow_microns [$die dy]]
     set out [open $::flow_reports/feed_points.toml w]
-    puts $out "# Bump feed points on M9, $pitch um apart on each rail"
+    puts $out "# Bump feed points on M9, $pitch um apart on each rail, pads $pad um across"
     foreach net {VDD VSS} start {0.5 1.0} {
         set straps [lmap box [supply_boxes $net M9] { flow_microns [expr {([lindex $box 0] + [lindex $box 2]) / 2}] }]
         set points {}
+        set bumps 0
         for {set y [expr {$start * $pitch}]} {$y < $height} {set y [expr {$y + $pitch}]} {
             for {set x [expr {$start * $pitch}]} {$x < $width} {set x [expr {$x + $pitch}]} {
-                set nearest [lindex $straps 0]
+                set under {}
                 foreach strap $straps {
-                    if {abs($strap - $x) < abs($nearest - $x)} { set nearest $strap }
+                    if {abs($strap - $x) <= $pad / 2} { lappend under $strap }
                 }
-                lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
+                if {![llength $under]} { error "pdn: no $net strap under the bump at $x $y" }
+                foreach strap $under {
+                    foreach offset [list [expr {-$pad / 2}] 0 [expr {$pad / 2}]] {
+                        set point_y [expr {min(max($y + $offset, 1.0), $height - 1.0)}]
+                        lappend points [format {["M9", %.3f, %.3f]} $strap $point_y]
+                    }
+                }
+                incr bumps
             }
         }
         puts $out "sources.$net = \["
         puts $out "    [join $points ",\n    "],"
         puts $out "\]"
-        puts [format "feed points: %d on %s, %.0f um apart" [llength $points] $net $pitch]
+        puts [format "feed points: %d bumps on %s, %.0f um apart, %d points" $bumps $net $pitch [llength $points]]
     }
     close $out
 }
