@@ -57,7 +57,7 @@ $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.gds.stamp
 	@echo "stream     $(1) 6_final"
 	@$(STREAM_PYTHON) flow/common/stream.py --def $(BUILD_DIR)/$(1)/6_final.def --top $(1) \
 	    --tech $(STREAM_TECH) --lef $(CELL_LEFS) $(call macro_lefs,$(1)) --gds $(CELL_GDS) $(call block_gds,$(1)) \
-	    --allow-empty '$(STREAM_EMPTY)' --output $$@ > $(BUILD_DIR)/$(1)/logs/6_final_gds.log 2>&1 \
+	    --allow-empty '$(STREAM_EMPTY)' --blocks $($(1)_BLOCKS) --output $$@ > $(BUILD_DIR)/$(1)/logs/6_final_gds.log 2>&1 \
 	    || { tail -n 30 $(BUILD_DIR)/$(1)/logs/6_final_gds.log; exit 1; }
 
 .PHONY: $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-route-pictures

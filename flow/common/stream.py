@@ -18,6 +18,7 @@ def parse_arguments():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--gds", nargs="+", required=True, help="GDS files of the kit's cells")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout")
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks placed from their own GDS")
     parser.add_argument("--output", required=True)
     return parser.parse_args()
 
@@ -47,6 +48,16 @@ def main():
         library.read(gds)
         libraries.append(library)
 
+    # The DEF reader places a mirrored instance of a cell that it read with
+    # no layout as if the cell had no height, so its origin lands on the
+    # DEF's corner. Each such instance is moved after its layout arrives,
+    # so that its lower left corner is that corner.
+    corners = {}
+    for instance in top.each_inst():
+        cell = layout.cell(instance.cell_index)
+        if cell.name in arguments.blocks and cell.bbox().empty():
+            corners[instance.dcplx_trans.disp] = instance
+
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
     filled = 0
     empty = []
@@ -73,7 +84,17 @@ def main():
         else:
             missing.append(cell.name)
 
-    print(f"stream: {filled} cells from the kit's GDS, {vias} via cells")
+    moved = 0
+    for corner, instance in corners.items():
+        box = instance.dbbox()
+        if box.empty():
+            continue
+        shift = db.DVector(corner.x - box.left, corner.y - box.bottom)
+        if shift.length() > 1e-6:
+            instance.transform(db.DTrans(shift))
+            moved += 1
+
+    print(f"stream: {filled} cells from the kit's GDS, {vias} via cells, {moved} mirrored blocks set on their corners")
     for name in sorted(empty):
         print(f"stream: {name} has no layout in the kit and stays an empty cell")
     if missing:
