@@ -10,4 +10,5 @@ set ::route_top_layer    M7
 # ECO
 # -----------------------------------------------------------------------------
 # Hold at FF keeps 5 ps after a hold buffer is taken out.
-set ::eco_hold_margin 5
+set ::eco_hold_margin  5
+set ::port_buffer_cell BUFx4_ASAP7_75t_R
