@@ -102,9 +102,11 @@ def main():
             print(f"stream: {name} has no layout", file=sys.stderr)
         sys.exit(1)
 
-    # Only the top cell's tree is written.
+    # Only the top cell's tree is written, with no date, so that the same
+    # layout streams to the same file.
     save_options = db.SaveLayoutOptions()
     save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
     save_options.select_cell(top.cell_index())
     layout.write(arguments.output, save_options)
     print(f"stream: wrote {arguments.output}")
