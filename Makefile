@@ -92,9 +92,14 @@ print-%:
 	@echo $($*)
 
 # -----------------------------------------------------------------------------
-# README picture
+# README pictures
 # -----------------------------------------------------------------------------
-# Generated from the bank's legal placement; needs ImageMagick.
-.PHONY: readme-picture
-readme-picture: $(BUILD_DIR)/lookup_bank/3_4_legal.png
-	convert $< -resize 600x600 -colors 64 doc/images/lookup_bank_placed.png
+# Generated from the placed bank and both routed levels; needs ImageMagick.
+README_PICTURES = lookup_bank/3_4_legal:lookup_bank_placed lookup_bank/6_final:lookup_bank_routed \
+                  range_indexer/6_final:range_indexer_routed
+
+.PHONY: readme-pictures
+readme-pictures: $(foreach entry,$(README_PICTURES),$(BUILD_DIR)/$(firstword $(subst :, ,$(entry))).png)
+	@for entry in $(README_PICTURES); do \
+	    convert $(BUILD_DIR)/$${entry%%:*}.png -resize 800x800 -colors 64 doc/images/$${entry#*:}.png; \
+	done
