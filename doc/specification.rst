@@ -329,13 +329,15 @@ listed below.
    Node SRAM 64x256      33.25 x 46.80   MY          West edge, south corner      Channel C1
    Pointer SRAM 128x64   16.72 x 21.60   MY          West edge, above node SRAM   North logic near C1
    List SRAM level 1     16.72 x 42.00   R0          South edge, east of C1       C1
-   List SRAM level 2     16.72 x 42.00   MY          Back to back with level 1    Channel C2
+   List SRAM level 2     16.72 x 42.00   MY          0.54 um east of level 1      Channel C2
    List SRAM level 3     16.72 x 42.00   R0          South-east corner            C2
    ===================== =============== =========== ============================ ===================
 
 The macros along the south edge take 33.25 + 3 x 16.72 = 83.41 um, so the
-two channels share B - 83.41 um (about 43 um at 126 um): C1 about 23 um and
-C2 about 20 um. The third-level comparators, the node staging register and
+two channels share B - 83.41 um (about 43 um at 126 um): C1 about 22 um and
+C2 20 um. The SRAMs' M4 pins and obstructions reach their edges, and M4 needs
+72 nm beside wide metal, so list SRAMs 1 and 2, and the node and pointer
+SRAMs, stand one row pitch (0.54 um) apart rather than abutting. The third-level comparators, the node staging register and
 the node hold register sit in C1 beside the node SRAM's pins. The root and
 second-level tables, the compactor, the hit FIFO and the register-bus logic
 sit in the north part. Placement density within 10 um of each SRAM's enable
@@ -369,7 +371,8 @@ bank M5 strap. The static IR drop limit of 2% per rail is shared as 0.5%
 inside a bank and 1.5% at the top, since their drops add. The bank's drop is
 computed with its feed points at the top's via-stack landings, so the M5
 segments between them count in the bank's share. The top's drop is computed
-from bump feed points at a pitch of 45 um or less. SRAM power for IR is
+from bump feed points at a pitch of 45 um or less. Each bump's pad, 16 um
+across, feeds every M9 strap of its net beneath it. SRAM power for IR is
 5 mW per 64x256 and per 256x64 and 2 mW per 128x64.
 
 9 Timing budgets
