@@ -42,9 +42,24 @@ Later runs are listed below.
    8   range_indexer first layout               legal        -32.3   -90.2    -8.3     0        n/a   16,171    2,973
    9   lookup_bank   scan budgets 700 ps        clock tree   +7.0    0        +4.7     0        n/a   n/a       n/a
    10  lookup_bank   first routing              final        +13.5   0        +1.4     0        222   22,246    4,317
+   11  lookup_bank   SRAMs one row pitch apart  sign-off     +7.6    0        +4.7     0        0     22,087    4,306
+   12  range_indexer first global route         global route stopped n/a      n/a      152%     n/a   n/a       n/a
+   13  range_indexer routability-driven place   final        -74.4   n/a      -13.2    0        20    n/a       n/a
+   14  range_indexer pins four tracks apart     final        +5.9    0        +5.2     0        4     n/a       n/a
+   15  range_indexer M7 closed at the edges     final        +5.8    n/a      n/a      0        97    n/a       n/a
+   16  range_indexer M5 straps 3 um in          sign-off     -472.4  -16,924  -3.5     0        0     32,539    4,475
+   17  range_indexer ECO, feed pads, fixes      sign-off     -79.0   -2,697   -3.5     0        1707  32,137    4,439
+   18  lookup_bank   GDS streamed again         sign-off     +7.6    0        +4.7     0        0     22,087    4,306
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
 shift paths are timed at the functional period. Run 10's DRC count is the
-router's own markers, all metal spacing. The sign-off command has not been
-run on the routed bank yet.
+router's own markers, all metal spacing. From run 11 on, a sign-off row gives
+the sign-off command's worst slack over every mode and corner and its DRC
+count, and the flow's TNS at SS. Rows 13 to 15 are the flow's figures at
+the end of detailed routing, whose markers kept them from extraction and
+sign-off; run 12's overflow is the demand in the worst gcells. Run 16's
+worst setup slack is a shift-mode reset path whose constraint was wrong;
+its worst functional path missed by 79.7 ps. Records: run 11 in
+`11_bank_signoff.rst`, runs 12 to 15 in `12_top_route.rst`, runs 16 to 18
+in `13_top_signoff.rst`.
