@@ -581,6 +581,46 @@ def order_case():
 
 
 # =============================================================================
+# Second-level boundaries
+# =============================================================================
+
+def boundaries_case():
+    """Every bit of every second-level boundary is set once and cleared once,
+    with keys at and just below the boundary, in all banks at the same time."""
+    generator = random.Random(61)
+    out = CaseFile("boundaries.hex", Indexer())
+    out.write(REG_CONTROL, 1)
+
+    # Odd slots get a one-ID list and even slots keep the cleared pointer, so
+    # a key that moves by one slot changes its hit count.
+    out.case("pointers of the odd second-level slots")
+    for bank in range(BANKS):
+        for row in range(1, 8, 2):
+            out.row64(bank, LIST_ROW[1], row, list_word(bank, 1, row))
+        for index in range(1, 64, 2):
+            out.level2_pointer(bank, index, pointer(1, index % 8))
+
+    values = [[generator.randint(1, MASK32 - 1) for _ in range(7)] for _ in range(8 * BANKS)]
+    for node in reversed(range(8)):
+        # Root boundaries below this node's number are zero and the others
+        # 0xFFFFFFFF, so every key below 0xFFFFFFFF takes this root slot.
+        for bank in range(BANKS):
+            if node < 7:
+                out.write(bank_base(bank) + ROOT_BOUND + node, MASK32)
+        for polarity, name in ((0, "values"), (MASK32, "complements")):
+            out.case(f"node {node} boundaries, {name}")
+            keys = []
+            for bank in range(BANKS):
+                bounds = [value ^ polarity for value in values[8 * bank + node]]
+                out.level2(bank, node, bounds)
+                keys.append(edge_keys(bounds))
+            out.sync()
+            for position in range(14):
+                out.event(0xFF, [keys[bank][position] for bank in range(BANKS)])
+    return out
+
+
+# =============================================================================
 # Multi-word lists
 # =============================================================================
 
@@ -838,7 +878,8 @@ def main():
         return 0
     Path(arguments.folder).mkdir(parents=True, exist_ok=True)
     multiword = multiword_case()
-    for case in (tables_case(), order_case(), multiword, watermark_case(multiword.model), workload_case()):
+    for case in (tables_case(), order_case(), boundaries_case(), multiword, watermark_case(multiword.model),
+                 workload_case()):
         path = case.save(arguments.folder)
         print(f"{path}: {case.cases} cases, {len(case.lines)} lines")
     return 0

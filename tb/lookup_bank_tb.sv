@@ -104,6 +104,8 @@ module lookup_bank_tb;
   bit          credit_hold    = 1'b0;
   int          credit_latency = 1;
   longint      entries_seen   = 0;
+  logic [67:0] fields_before;
+  logic [1:0]  reset_history  = '0;
 
   // Bus master
   bit          bus_request    = 1'b0;
@@ -150,6 +152,11 @@ module lookup_bank_tb;
         fail("a control output is unknown");
       if (entry_valid)
         take_entry();
+      // Fields held between entries. The bank registers its reset, so the
+      // check starts at the second edge after the release.
+      if (reset_history == 2'b11)
+        entry_fields_held: assert (entry_valid || {entry_last, entry_count, entry_id} === fields_before)
+          else $error("BENCH FAIL entry fields changed while entry_valid is low");
       if (lookup_credit) begin
         lookup_credits++;
         if (lookup_credits > QUEUE_ENTRIES)
@@ -163,6 +170,8 @@ module lookup_bank_tb;
         bus_done   = 1'b1;
       end
     end
+    fields_before = {entry_last, entry_count, entry_id};
+    reset_history = {reset_history[0], core_rst_n};
 
     // Merge buffer credits
     drive = 1'b0;

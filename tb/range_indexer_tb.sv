@@ -1467,6 +1467,11 @@ module range_indexer_tb;
     expect_credits(32'd16);
 
     run_case_file("tests/cases/order.hex", 1'b0);
+
+    // Every second-level boundary bit both ways, from cleared tables
+    core_reset_pulse(8, 1'b0, 1'b0);
+    first_access();
+    run_case_file("tests/cases/boundaries.hex", 1'b0);
     note($sformatf("tables: longest top or flop access %0d mgmt_clk cycles", longest_fast_access));
   endtask
 
