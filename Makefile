@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk
 include dft/dft.mk
 include tb/tb.mk
 include model/model.mk

@@ -1,0 +1,349 @@
+.. ===========================================================================
+.. integration.rst  Integration datasheet of the range-predicate indexer
+.. ===========================================================================
+
+===================================================
+Range-Predicate Indexer: Integration Datasheet
+===================================================
+
+1 Design
+========
+
+The range-predicate indexer (``range_indexer``) takes one market-data event a
+cycle on its west link and matches each of its eight 32-bit attributes
+against up to 255 numeric range predicates in its own lookup bank
+(``lookup_bank``). It sends the IDs of every predicate that holds, in event
+order, on a credit-based link on its east edge to the conjunction-counting
+stage.
+
+The block is built in ASAP7 as a top level with eight identical hardened
+lookup banks in two rows of four, each bank with five SRAM macros. Both
+levels are handed off, each with its own views, so that the banks can be
+timed in place. The ports, registers and ordering rules are given in the
+interface datasheet (Range-Predicate Indexer: Interface Datasheet), and the
+structure behind them in the specification (Range-Predicate Indexer:
+Specification). Figures below name the run that produced them, as listed in
+the run table (Range Indexer Runs).
+
+The outline was fixed at RTL freeze at 560.5 um x 280.3 um for the top and
+126.63 um square for each bank. Runs 16 and 17 used the trial outline of
+558 um x 279 um and 126 um.
+
+2 Pins and sides
+================
+
+Every signal pin of the top is on M6 (west and east edges) or M7 (south
+edge), at least four routing tracks from the next one. The north edge has no
+signal pins, and the supply pins are the M9 straps (section 6). The pin
+groups are listed below.
+
+.. table:: Top pins by edge
+
+   ======================================== ===== ====== ===== ==============================================
+   Ports                                    Pins  Edge   Layer Place
+   ======================================== ===== ====== ===== ==============================================
+   ``ev_valid``, ``ev_ready``, ``ev_tag``,  282   west   M6    anywhere along the edge
+   ``ev_attr_valid``, ``ev_attr``
+   ``hit_valid``, ``hit_last``,             151   east   M6    anywhere along the edge
+   ``hit_tag``, ``hit_count``, ``hit_id``,
+   ``hit_credit``
+   ``core_clk``, ``mgmt_clk``,              158   south  M7    within 30 um of the middle of the edge
+   ``mgmt_rst_n``, ``reg_*``,
+   ``scan_enable``, ``scan_mode``,
+   ``scan_in``, ``scan_out``
+   ``core_rst_n``                           1     south  M7    within 5 um of three quarters of the width
+                                                                 from the west corner
+   ======================================== ===== ====== ===== ==============================================
+
+The core reset stands apart because it gates ``ev_ready`` in the west band and
+``hit_valid`` in the east band in the cycle in which it arrives. The widths and
+meanings of the ports are those of the interface datasheet (section 2).
+
+Each bank has all its signal pins on M5 on the edge that faces the top's
+spine, and its supply pins on M5. The top places the bottom row R0 and
+the top row MX.
+
+3 Clocks
+========
+
+The block has two clocks, asynchronous to each other, and no generated or
+virtual clock. They are listed below.
+
+.. table:: Clocks
+
+   ============ ================== ================ ======================================
+   Port         Functional         Scan shift       Domain
+   ============ ================== ================ ======================================
+   ``core_clk`` 1.125 GHz (889 ps) 100 MHz (10 ns)  event and hit links, banks, merge,
+                                                    core side of the register port
+   ``mgmt_clk`` 200 MHz (5 ns)     100 MHz (10 ns)  management side of the register port
+   ============ ================== ================ ======================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
+modes. The clocks meet only in the register port's crossing, which is bounded
+to one core period in each direction and has no hold relation. Port budgets
+count from the mean clock arrival at the port registers, so the top's
+insertion delay is part of the interface. The bank's Liberty views carry the
+bank's own insertion delay.
+
+The clock latency figures are listed below. Rows marked as coming are taken
+from the first sign-off run at the frozen outline.
+
+.. table:: Clock latency and skew
+
+   ============ ============= ====== ========================================= ====================
+   Clock        Level         Corner Figure                                    Run
+   ============ ============= ====== ========================================= ====================
+   ``core_clk`` top           SS     mean insertion delay at the port          coming
+                                     registers
+   ``core_clk`` top           SS     port register skew 98.7 ps (limit         17
+                                     44.5 ps)
+   ``core_clk`` top           SS     register skew 158.5 ps                    17 (clock report)
+   ``core_clk`` top and banks SS     bank registers clocked up to 90 ps ahead  17 (flat timing)
+                                     of the top's
+   ``core_clk`` bank          SS     mean insertion delay                      coming
+   ``core_clk`` bank          SS     register skew 47.2 ps                     18 (clock report)
+   ``mgmt_clk`` top           SS     mean insertion delay                      coming
+   ============ ============= ====== ========================================= ====================
+
+No requirement bounds the clock skew. The port skew is held to the sign-off
+command's limit, which the top missed in run 17.
+
+4 Resets
+========
+
+Both resets are active low, assert asynchronously and may be asserted alone,
+in any order and at any time. Each is released through reset synchronizers of
+its own clock domain, which ``scan_mode`` bypasses. The synchronizers are
+listed below.
+
+.. table:: Reset synchronizers
+
+   ============== ================== ============== ==========================================
+   Reset          Synchronizer       Clock          Drives
+   ============== ================== ============== ==========================================
+   ``core_rst_n`` ``u_core_reset``   ``core_clk``   the top's core units and the eight banks,
+                                                    which register it once more
+   ``core_rst_n`` ``u_event_reset``  ``core_clk``   the ``ev_ready`` gate in the west band
+   ``core_rst_n`` ``u_hit_reset``    ``core_clk``   the ``hit_valid`` gate in the east band
+   ``mgmt_rst_n`` ``u_mgmt_reset``   ``mgmt_clk``   the management side and the ``reg_ack``
+                                                    gate
+   ============== ================== ============== ==========================================
+
+Each synchronizer releases two edges of its clock after the pin rises. Every
+other flop has a synchronous reset or none. The reset pins are timed as
+asynchronous inputs, bounded to one period of their own clock (889 ps and
+5 ns, 10 ns in shift) without a hold check.
+
+The hit credit counter counts credits from the third ``core_clk`` edge after
+``core_rst_n`` rises. The counting stage beyond the hit link must therefore
+share the core reset and synchronize it in the same way, or grant its first
+credits no earlier than that edge (interface datasheet, section 1.1). After
+the core reset the banks clear their tables for 256 core cycles, during
+which ``ev_ready`` stays low.
+
+5 Port budgets
+==============
+
+The top's budgets are listed below. They are external delays, counted from
+the mean clock arrival at the port registers, with a minimum of zero, so the
+block closes its own hold against a zero external delay. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+.. table:: Top port budgets
+
+   ================================================ ===== ============ ============= =============
+   Ports                                            Mode  Clock        Input delay   Output delay
+   ================================================ ===== ============ ============= =============
+   ``ev_*``                                         func  ``core_clk`` 355 ps        355 ps
+   ``hit_*``                                        func  ``core_clk`` 578 ps        578 ps
+   ``reg_*``                                        func  ``mgmt_clk`` 2.5 ns        2.5 ns
+   ``scan_in`` and ``scan_out`` 0 to 33             func  ``core_clk`` 445 ps        445 ps
+   ``scan_in`` and ``scan_out`` 34                  func  ``mgmt_clk`` 2.5 ns        2.5 ns
+   ``scan_enable``, ``scan_mode``                   func  ``core_clk`` 445 ps        none
+   every port but the resets                        shift own clock    5 ns          5 ns
+   ================================================ ===== ============ ============= =============
+
+The event link, hit link and register port budgets are the specification's
+limits. The hit link leaves 284 ps inside the block, so its outputs come from
+flops at the east edge through the reset gate alone, and ``hit_credit`` goes
+straight into a flop. In functional mode ``scan_enable`` and ``scan_mode`` are
+held low by case analysis. The budgets were met at sign-off in run 17,
+except on the scan outputs of the north banks (79.0 ps short at SS) and for
+hold on 89 event inputs (3.5 ps short at FF).
+
+6 Power
+=======
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V to 0.77 V over
+the corners. The top's supply pins are its M9 straps, which run north to
+south over the whole die. Its M8 straps run east to west across every bank,
+with a via stack down to every bank M5 strap of the same net that they cross.
+The M8 and M9 straps are 2 um wide at a pitch of 6 um per net in the grid of
+the frozen outline. Runs 16 and 17 had 1.6 um straps at 10 um.
+
+The grid is fed from bumps on M9. The model of the specification (section 8)
+places the bumps of each rail 45 um apart, with the VSS array offset by half
+a pitch from the VDD array in both directions, and lets each bump's pad,
+16 um across, feed every M9 strap of its net beneath it. The top's drop is
+computed with this model, so the chip's bumps must be at least as dense on
+both rails and land on the M9 straps.
+
+The static IR drop limit of 2% per rail is shared between the levels, since
+their drops add. The shares and the figures are listed below.
+
+.. table:: Static IR drop
+
+   ===== ===== ============================ ===========================
+   Level Share Feed points                  Drop (run)
+   ===== ===== ============================ ===========================
+   bank  0.5%  the top's via stack landings 0.46%, 3.2 mV (11, 18)
+                on the bank's M5 straps
+   top   1.5%  bumps 45 um apart on M9      1.63% VDD, 1.78% VSS (17)
+   ===== ===== ============================ ===========================
+
+The power at the workload was 39.3 mW per bank, of which 37.8 mW is the
+SRAM power that the requirements state (5 mW per 64x256 and 256x64, 2 mW
+per 128x64), in run 11, and 317 mW in the top's sign-off in run 17. Both
+figures are estimates.
+
+7 Layers
+========
+
+The routing layers of each level are listed below.
+
+.. table:: Layers
+
+   ========= ===== ==================================================
+   Layers    Level Use
+   ========= ===== ==================================================
+   M1, M2    both  standard-cell rails
+   M2 to M5  bank  signals (clock on M3 to M5), SRAM pins on M4
+   M5        bank  supply straps and pins
+   M2 to M7  top   signals in the bands, channels and spine
+   M6, M7    top   signals across the banks, pins
+   M8        top   power straps across the banks
+   M9        top   power straps and supply pins
+   ========= ===== ==================================================
+
+Each level's abstract closes every layer that the level uses over its whole
+outline. The top routes over the banks on M6 to M9 alone, and the chip
+reaches the top only at its pins, since the top uses every layer up to M9.
+
+8 Views
+=======
+
+``make handoff`` writes the views of both levels into
+``build/handoff/LEVEL/`` from each level's final layout, and then checks them.
+``make handoff-check`` checks the folders as they stand, and
+``make handoff-check-bad`` shows the check failing on a folder with faults.
+The files of one level are listed below.
+
+.. table:: Hand-off views of one level
+
+   =========================== =========================================================
+   File                        Contents
+   =========================== =========================================================
+   ``LEVEL.gds``               layout, the top with the banks' own GDS merged in
+   ``LEVEL.lef``               abstract with pins, supply pins and obstructions
+   ``LEVEL_ss.lib``            timing model at SS, 0.63 V, 100 C
+   ``LEVEL_tt.lib``            timing model at TT, 0.70 V, 25 C
+   ``LEVEL_ff.lib``            timing model at FF, 0.77 V, 0 C
+   ``LEVEL.v``                 final netlist without supply pins, fill and taps
+   ``LEVEL.spef``              extracted parasitics of the level's own nets
+   ``LEVEL_func.sdc``          functional constraints as read on the final layout
+   ``LEVEL_shift.sdc``         scan shift constraints as read on the final layout
+   ``MANIFEST.txt``            commit, source layout, and the SHA-256 of every file
+   =========================== =========================================================
+
+The kit has one set of extraction rules, so a single SPEF serves every
+timing corner. The top's SPEF holds only its own nets, and each bank
+instance takes the bank's SPEF. Each Liberty view is written in a session
+with its corner alone, from the functional constraints without their
+driving cells, with the extracted parasitics and propagated clocks. The
+constraints are written out whole, with the port budgets resolved against
+the layout's clock tree, so they need no other file. The top's Liberty
+views leave out the bounds between the two clocks, because a timing model
+cannot hold an exception with ``-to``. They only concern paths inside the
+top, which its own sign-off times. The SRAMs are empty cells of their own
+name (``fakeram7_64x256``, ``fakeram7_128x64``, ``fakeram_256x64``) in the
+GDS, because the kit gives them as LEF alone.
+
+The check fails when a view is missing or empty, when a Liberty view has no
+cell of the design's name, a LEF no macro of it, a GDS no structure of it, a
+netlist has supply ports, or the manifest does not match the files. The
+bank's views passed it on the bank's layout at the frozen outline, which the
+run table does not list yet. The top's views at the frozen outline have not
+been written, since its final layout did not exist yet. The same rules,
+run on the top's earlier layout at the trial outline, wrote views that
+passed the check.
+
+9 Estimates
+===========
+
+The SRAMs have typical-only timing views, which serve every corner with a
+10% derate on their delays. Every path that starts or ends at an SRAM
+(the node, pointer and list reads, and the update writes) is therefore an
+estimate at every corner, in the bank's sign-off, in its Liberty views, and
+in the top's timing through them. The SRAM power is the requirements' figure,
+not a model, so the power and the IR drop are estimates too.
+
+The top is timed against the banks' Liberty views and routed against their
+abstracts. Its own sign-off figures rest on those views. The flat timing of
+both levels (``make flat-timing``, run 17) links every bank copy with its own
+parasitics and found setup 52.0 ps short on 47 endpoints that touch no top
+port, with hold met.
+
+10 Scan
+=======
+
+Every flop but those of the reset synchronizers is a scan flop, and
+every clock gate opens in shift through ``scan_enable``. The chains are
+listed below.
+
+.. table:: Scan chains
+
+   ========== ================================== ============ ==========================
+   Top chain  Runs through                       Clock        Length
+   ========== ================================== ============ ==========================
+   0 to 31    bank b chain c, as chain 4b + c    ``core_clk`` 1,656 flops (run 18)
+   32, 33     the top's core flops               ``core_clk`` not recorded
+   34         the top's management flops         ``mgmt_clk`` not recorded
+   ========== ================================== ============ ==========================
+
+No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
+test ports are listed below.
+
+.. table:: Scan ports and modes
+
+   =============== ======================= ===============================
+   Port            Functional (``func``)   Scan shift (``shift``)
+   =============== ======================= ===============================
+   ``scan_enable`` held low                high, every scan mux on SI
+   ``scan_mode``   held low                high, resets bypass their
+                                           synchronizers
+   ``scan_in``     ignored                 chain inputs, 35 bits
+   ``scan_out``    no meaning              chain outputs, 35 bits
+   =============== ======================= ===============================
+
+Both clocks run at 100 MHz in shift. ``make LEVEL-scan-flush`` shifts a
+pattern through every chain of a level's final netlist, and did so for both
+levels on the layouts of runs 17 and 18. Capture and test patterns are not
+part of this delivery.
+
+11 Base and ECO revisions
+=========================
+
+Both revisions are handed off with the same ports, pins, outline, clocks and
+constraints. The ECO revision adds a 4-bit counter to each bank, which
+forces a waiting update into the next cycle after 16 consecutive cycles in
+which it lost its SRAM to a lookup, and stalls that bank for that cycle. Its
+worst-case update latency is given in the section ECO revision of the
+specification (Range-Predicate Indexer: Specification).
+
+The ECO revision's views come from the same rules under the level names
+``lookup_bank_eco`` and ``range_indexer_eco``, with
+``make handoff HANDOFF_LEVELS="lookup_bank_eco range_indexer_eco"``. Their
+cells, macros and modules keep the names ``lookup_bank`` and
+``range_indexer``, so one revision replaces the other in the chip. They have
+not been written yet, since neither ECO layout was final.
