@@ -24,3 +24,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: a square at 52% utilization, side 126.57 um
+# taken up to 126.63 um (a whole number of rows)
+[[goal]]
+figure = "die_area_um2"
+min = 16000.0
+max = 16040.0

@@ -60,3 +60,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 2:1 around two rows of four 126.63 um banks,
+# 560.5 x 280.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 157200.0
