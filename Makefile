@@ -18,6 +18,7 @@ include flow/handoff.mk
 include dft/dft.mk
 include tb/tb.mk
 include model/model.mk
+include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off configurations

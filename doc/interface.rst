@@ -400,6 +400,10 @@ Lanes of ``entry_id`` above ``entry_count`` are zero. Every event gives one or m
 entries, and the last carries ``entry_last``. An event without hits gives one
 entry with a count of zero. An entry without ``entry_last`` always holds at
 least one ID, because the merge would otherwise wait on it for ever.
+While ``entry_valid`` is low, ``entry_last``, ``entry_count`` and ``entry_id``
+hold the values of the last entry, and the output register's clock is gated
+off. The core reset sets ``entry_last`` and ``entry_count`` to zero, and
+``entry_id`` is undefined until the first entry.
 
 The bus carries one access at a time. ``bus_addr``, ``bus_write`` and
 ``bus_wdata`` are valid with ``bus_req``, and the bank answers each request
@@ -408,3 +412,81 @@ while the bank is initializing.
 
 Bank chain c of bank b is top chain 4b + c. Chains 32 and 33 are the top's
 core chains, and chain 34 is its management chain.
+
+8 ECO revision
+==============
+
+The ECO revision has the same ports, registers and address map as the base
+revision. It bounds the wait of an SRAM access under traffic. After 16
+consecutive cycles in which an update lost its SRAM to a lookup, the bank
+stalls its lookups for one core cycle (the forced cycle) and the update takes
+its SRAM. This section lists what changes at the ports. Everything else in
+this datasheet holds for both revisions.
+
+8.1 Update latency
+------------------
+
+The edges at the bank ports for one SRAM access are listed below, counted
+from the edge at which the bank samples ``bus_req`` high (edge 0), for an
+access that finds no write pending. The worst case is sustained traffic whose
+every lookup reads the access's SRAM.
+
+.. table:: SRAM access at the bank ports
+
+   ============================================ ========== ==========
+   Event                                        No traffic Worst case
+   ============================================ ========== ==========
+   Commit: ``bus_ack``, ``bus_pending`` rises   1          1
+   Commit: ``bus_pending`` falls                2          18
+   Read: ``bus_ack`` with ``bus_rdata``         3          19
+   Lower-word (staging) write: ``bus_ack``      1          1
+   ============================================ ========== ==========
+
+An access that finds a commit pending in its bank waits until ``bus_pending``
+has fallen and then follows the table. The top's core side therefore
+completes an SRAM access at most 16 core cycles later than without traffic,
+and a ``PENDING`` bit stays set for at most 17 core cycles.
+
+8.2 Software rules
+------------------
+
+The two rules of section 4.3 are not needed in the ECO revision. SRAM rows
+can be read under traffic, and a second SRAM access to a bank can be made
+without reading ``PENDING`` first. Traffic never blocks the register port.
+
+8.3 Lookups
+-----------
+
+A forced cycle stalls the bank for one cycle. The hits and their order are
+unchanged. The events then in the bank, and those queued behind the stall,
+leave one cycle later, so an event that meets a forced cycle leaves its last
+beat up to 15 core cycles after acceptance. ``ev_ready`` can be low for one
+cycle because the bank's input queue fills. A bank has at most one forced
+cycle in any 18 core cycles.
+
+8.4 Ordering rules
+------------------
+
+The outcomes of section 5 that change, or that the ECO revision adds, are
+listed below.
+
+.. table:: Outcomes where requests meet, ECO revision
+
+   ======================================= ===================================================
+   Case                                    Outcome
+   ======================================= ===================================================
+   Posted SRAM write against a lookup      The write lands within 17 core cycles of its post,
+                                           under any traffic. An event accepted after
+                                           ``PENDING`` reads clear sees the new row. Events in
+                                           flight see the old or the new row, whole, in each
+                                           row they read.
+   Posted SRAM write against a second      The second access waits until the write is done,
+   access to the same bank                 at most 17 core cycles.
+   SRAM read under traffic                 The row is returned, with the edges of section 8.1.
+   Update against the core reset           A waiting update is lost with the rest of the core
+                                           state. The count of lost cycles restarts from zero
+                                           after initialization.
+   Update against initialization           No update can wait during initialization, since
+                                           requests wait for it (section 1.1), so no forced
+                                           cycle occurs.
+   ======================================= ===================================================

@@ -502,3 +502,204 @@ The rules that the models settled are listed below.
   was posted. A forced update that set the front hold alone could write a
   held event's end entry twice in the model, so the ECO sets both holds for
   every SRAM.
+
+12 ECO revision
+===============
+
+The ECO revision bounds the wait of an update under sustained traffic. Each
+bank gains a 4-bit loss counter. After 16 consecutive cycles in which the
+waiting update lost its SRAM to a lookup, the bank sets both hold registers
+for one cycle. The held stages make no SRAM read in that cycle, so the update
+takes its SRAM by the rule of section 3.5. Everything not named in this
+section is as in the base revision, which stays the frozen design. The ECO
+revision is built from a patch applied to a copy of the base RTL.
+
+12.1 Loss counter
+-----------------
+
+An update (a posted commit or an SRAM read) loses a cycle when it waits in
+the bank's pending register and a lookup reads its SRAM in that cycle. The
+counter is listed below.
+
+.. table:: Loss counter
+
+   ============ ==============================================================
+   Item         Value
+   ============ ==============================================================
+   Width        4 bits, core clock, not gated
+   Reset        0, by the bank's registered core reset (section 2.2). The
+                management reset does not act on it.
+   Counts       in every cycle in which an update loses its SRAM
+   Clears       in every other cycle, that is when the waiting update is
+                granted, on its own or in the forced cycle, and when no
+                update waits
+   Force        a loss while the counter holds 15. The count then wraps to 0.
+   ============ ==============================================================
+
+Outside initialization every cycle of a waiting update is either a loss or a
+grant. An update leaves the pending register at its grant, and the next one
+is loaded one cycle later at the earliest, so consecutive losses always
+belong to one update and every update starts from zero.
+
+The counter takes its inputs from the lookup-read and request terms of the
+five SRAM selects, and its force output goes to the inputs of both hold
+registers. The SRAM enable and address selects keep the logic of the base
+revision, because in the forced cycle the holds already remove the lookup's
+read and the existing priority then grants the update.
+
+12.2 Forced cycle
+-----------------
+
+The 16th loss sets both hold registers at the edge that ends it, together
+with any other hold source (section 3.4). The cycle that follows is the
+forced cycle. Its holds act exactly as one cycle of the watermark hold:
+
+* no lookup reads any of the five SRAMs, and the update is granted on its
+  own SRAM,
+* every stage keeps its event, and the list word counter does not advance,
+* a hold register that is not yet loaded takes the result of its SRAM's
+  last lookup read, as in the first cycle of any hold,
+* the compactor writes nothing into the hit FIFO.
+
+Both holds are set for every SRAM, although a node or pointer update needs
+only the front hold. The force term then needs no decode of the update's
+target, and the forced cycle is the same operation as one cycle of the
+watermark hold. After the forced cycle the holds fall unless another source
+keeps them, and the stages go on from where they stood. No hit is lost,
+repeated or reordered.
+
+The failure that section 11 gives for a front hold alone came from the
+pipeline model, whose list stage kept a finished event under a front hold
+and issued it again. The bank's list stage leaves a bubble in that case
+(``bank_list_reader``), and the model of the ECO revision does the same.
+
+12.3 Forced cycle against other events
+--------------------------------------
+
+The outcome of each case in which the forced cycle meets another bank event
+is listed below.
+
+.. table:: Forced cycle against other events
+
+   ========================= =================================================
+   Case                      Outcome
+   ========================= =================================================
+   Initialization after the  The reset clears the counter, the holds and the
+   core reset                pending register. While the bank clears its
+                             SRAMs no lookup reads them and the register bus
+                             loads no update, so the counter stays at 0 and
+                             no forced cycle can occur. The first update
+                             after initialization counts from 0.
+   Core reset while an       The counter, the holds and the update are
+   update waits, or in the   cleared at once. The update is lost with the
+   forced cycle              rest of the core state.
+   Posted write              A commit counts like a read. A forced commit
+                             writes its row at the end of the forced cycle,
+                             and ``bus_pending`` falls at that edge. A second
+                             SRAM access to the bank waits for it as in the
+                             base revision, and counts from 0 once it is
+                             loaded.
+   Multi-word list           A list update can lose while only the extra-word
+                             front hold is set, because the list stage still
+                             reads. A node or pointer update cannot lose then
+                             and is granted at once. In the forced cycle the
+                             list stage keeps the word that it reads next and
+                             the word read in the last lost cycle waits in
+                             the list hold registers. The extra-word hold is
+                             worked out from the held list stage, so it
+                             resumes after the forced cycle while words
+                             remain.
+   Full hit FIFO             While the full hold is set no lookup reads any
+   (watermark hold)          SRAM, so a waiting update is granted without a
+                             loss. A watermark request in the cycle of the
+                             16th loss sets the same holds, and the forced
+                             cycle is then the first cycle of a watermark
+                             hold that lasts as long as the FIFO asks. The
+                             forced cycle writes nothing into the FIFO, so it
+                             cannot make it overflow.
+   Flop-table write          Not an update. It never waits and is not
+                             counted.
+   ========================= =================================================
+
+12.4 Update latency
+-------------------
+
+The worst case is sustained traffic at one event a cycle whose lookups read
+the update's SRAM in every cycle. The node and pointer SRAMs are read for
+every event, and a list SRAM when every event has a list at that level. The
+update then loses each of its first 16 cycles in the pending register, and
+the 16th loss sets the holds. It takes its SRAM in the 17th cycle, the forced
+cycle, and leaves the pending register at the edge that ends it. The
+worst-case update latency is therefore 17 core cycles in the pending
+register, against one cycle without traffic. Any other traffic only adds
+chances of a grant, and no cycle of a waiting update is neither a loss nor a
+grant, so no workload lengthens the wait. The edges at the bank's ports that
+follow from it are given in the interface datasheet (section 8.1).
+
+A forced cycle stalls its bank for one cycle. Every event that is in the
+bank then, or that is queued behind the stall before the top's ``ev_ready``
+falls, leaves one cycle later, so an event that meets one forced cycle leaves
+its last beat 15 edges after acceptance (limit 16). A bank has at most one
+forced cycle in any 18 cycles (the grant, a cycle without an update and 16
+losses), and with no update waiting the sustained rate is unchanged.
+
+12.5 Implementation
+-------------------
+
+The revision adds the counter, the loss detection over the five SRAMs and
+one input term to each hold register, all in the bank's SRAM port and hold
+logic. The counter's four flops have a synchronous reset and the ungated core
+clock, as the hold registers have, so they join the existing clock leaf of
+the hold registers and an existing scan chain without a new clock gate.
+Macros, pins and the clock tree are unchanged. The ECO is applied as a script
+on the routed bank within 300 added or moved cells, and its count against
+the base database is reported with that step.
+
+12.6 Model of the ECO revision
+------------------------------
+
+The pipeline model of section 11 is patched for the ECO revision. Its loss
+counter is a bank register that resets, counts and clears as section 12.1
+gives, with the design's limit of 16. The first two cycles after the reset
+are initialization (256 in the bank), in which no event enters and no update
+is loaded. Its list stage leaves a bubble under a front hold without a
+further word, as the bank does. Besides the checks of section 11, it checks
+that the forced cycle grants the update and that the counter is zero during
+initialization and whenever no update waits. The runs of ``make eco-model``
+on the patched copy are listed below (Rumur, two threads).
+
+.. table:: Model runs, ECO revision
+
+   ============================= ========= ========= ===================================
+   Run                           States    Time      Outcome
+   ============================= ========= ========= ===================================
+   ``bank_pipeline_eco``         1,541,212 103 s     no error
+   ``bank_pipeline_base``        959,758   97 s      update starvation only, as expected
+   ``bank_pipeline_watermark5``  84,890    1 s       hit FIFO overflow, as expected
+   ``bank_pipeline_select_only`` 7,832     below 1 s a stage takes the update's row, as
+                                                     expected
+   ``hit_order``                 4,256,127 60 s      no error (model unchanged)
+   ============================= ========= ========= ===================================
+
+The run ``bank_pipeline_select_only`` gives the forced cycle's SRAM to the
+update through the selects alone and sets no hold, and its counterexample is
+the reason for the holds. Under the steady workload a node update is posted
+once events enter every cycle, and it loses 16 cycles. In the 17th the node
+SRAM serves the update, so the event at the node read (edge 4) makes no read
+but moves on, and at the next edge the third-level compare takes the
+update's row. With the holds that event stays in its stage through the
+forced cycle and reads its own row one cycle later.
+
+The counterexample is a bench case of the ECO revision. Under one event a
+cycle, with every event reading the node SRAM, a node row is committed. Its
+``bus_pending`` must fall 18 edges after the bank samples ``bus_req``, and
+every event must return the hits of the tables as they stand, including the
+event whose node read meets the forced cycle. The case is repeated with an
+SRAM read in place of the commit, for the pointer SRAM, for a list SRAM under
+two-word lists, and with the hit FIFO at its watermark in the cycle of the
+16th loss.
+
+The model of the ECO revision still leaves out what section 11 lists, except
+initialization. A core reset in mid-traffic is left out too, because a rule
+that returns to the reset state from any state would let every liveness
+property hold through the reset.

@@ -1,0 +1,60 @@
+.. ===========================================================================
+.. README.rst  Patches of the ECO revision and their make targets
+.. ===========================================================================
+
+==============================
+Lookup Bank: ECO Revision
+==============================
+
+The ECO revision bounds the wait of a register-port access to a bank's SRAMs
+under sustained lookups. Each bank counts the cycles in which the waiting
+update lost its SRAM to a lookup. The 16th consecutive loss sets both hold
+registers for one cycle, and the update takes its SRAM in that cycle. The
+specification (section 12) and the interface datasheet (section 8) describe
+the revision. The base revision in ``rtl/``, ``tb/`` and ``model/`` is the
+frozen design and stays unchanged.
+
+1 Patches
+=========
+
+Every ``eco/*.patch`` is a unified diff against the base files, applied with
+``patch -p1`` from the root of a copy, in name order. The patches are listed
+below.
+
+.. table:: Patches
+
+   ===================== ====================================================
+   Patch                 Contents
+   ===================== ====================================================
+   ``lookup_bank.patch`` Loss counter in the SRAM port logic, its force term
+                         into both hold registers, and the wiring in the bank
+   ``model.patch``       The counter, the forced cycle and initialization in
+                         the pipeline model, and a run without the holds that
+                         must fail
+   ===================== ====================================================
+
+2 Make targets
+==============
+
+``make eco-rtl`` copies ``rtl/``, ``tb/``, ``tests/`` and ``model/`` into
+``build/eco/src/`` and applies the patches. A patch must apply without fuzz.
+The copy is made again whenever the content of a base file or a patch
+changes, whatever the dates. The other targets work on that copy and are
+listed below.
+
+.. table:: Targets on the patched copy
+
+   ================= =========================================================
+   Target            Result
+   ================= =========================================================
+   ``eco-lint``      Verilator lint of the patched bank
+   ``eco-tb``        Every testbench run, or those that ``ECO_TB_RUNS`` names
+                     (``ECO_TB_RUNS="bank1 bank2"``)
+   ``eco-model``     The protocol models, in ``build/eco/model/``
+   ``eco-function``  The sign-off command's function checks of
+                     ``signoff/lookup_bank_eco.toml``
+   ================= =========================================================
+
+The layout of the revision is a script on the routed base bank, and
+``designs/lookup_bank_eco.json`` names the patched copy for the sign-off
+command.
