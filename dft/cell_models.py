@@ -281,6 +281,23 @@ class Cell:
             return "inverter"
         return None
 
+    def stage_through(self, pin, fixed):
+        """'buffer' or 'inverter' from input pin to the one output, with every
+        other input at the value in fixed, else None."""
+        if self.is_flop or self.gate or len(self.outputs) != 1 or pin not in self.inputs:
+            return None
+        others = [name for name in self.inputs if name != pin]
+        if any(name not in fixed for name in others):
+            return None
+        function = self.functions[self.outputs[0]]
+        values = {name: fixed[name] for name in others}
+        low, high = function.value({**values, pin: 0}), function.value({**values, pin: 1})
+        if (low, high) == (0, 1):
+            return "buffer"
+        if (low, high) == (1, 0):
+            return "inverter"
+        return None
+
     def scan_inverts(self, output):
         """Whether the output shows the inverse of the bit shifted in on SI."""
         true_state, complement = self.state_names()

@@ -202,10 +202,43 @@ class Design:
             for pin, net in resolved.items():
                 if pin in cells[master].inputs:
                     self.loads[net].append((index, pin))
+        self.constants = {}
         self.port_nets = defaultdict(list)
         for port in self.top.ports:
             for bit in self.top.bits(port):
                 self.port_nets[self.nets.find(bit)].append(bit)
+
+    def hold(self, held):
+        """Marks the nets that the held ports set in shift, through repeaters."""
+        self.constants = {}
+        pending = []
+        for port, value in held.items():
+            if port not in self.top.ports:
+                raise ValueError(f"{self.top.name} has no port {port}")
+            for bit in self.top.bits(port):
+                pending.append((self.nets.find(bit), int(value)))
+        while pending:
+            net, value = pending.pop()
+            if net in self.constants:
+                continue
+            self.constants[net] = value
+            for index, pin in self.loads.get(net, []):
+                cell = self.cells[self.leaves[index][0]]
+                stage = cell.single_stage()
+                output = self.pins[index].get(cell.outputs[0]) if cell.outputs else None
+                if stage and output:
+                    pending.append((output, value if stage == "buffer" else 1 - value))
+
+    def stage(self, index, pin):
+        """How a cell passes a chain from pin to its output: a repeater, or a
+        gate whose other inputs the held ports set."""
+        cell = self.cells[self.leaves[index][0]]
+        stage = cell.single_stage()
+        if stage:
+            return stage
+        fixed = {name: self.constants[net] for name, net in self.pins[index].items()
+                 if name != pin and net in self.constants}
+        return cell.stage_through(pin, fixed)
 
     def flatten(self, module, prefix):
         for left, right in module.assigns:
@@ -264,7 +297,7 @@ def successors(design, net, scan_out):
             if cell.is_scan_flop and pin == "SI":
                 found.append(("flop", index, inverted, stages))
                 continue
-            stage = cell.single_stage()
+            stage = design.stage(index, pin)
             if stage:
                 output = design.pins[index].get(cell.outputs[0])
                 if output:
@@ -425,6 +458,7 @@ def main():
         masters = [name for name in used_masters(arguments.netlist) if name not in modules]
         cells = load_cells(arguments.liberty, [name for name in masters if name not in arguments.black_boxes])
         design = Design(modules, arguments.top, cells, arguments.black_boxes)
+        design.hold(dict(item.split("=", 1) for item in arguments.held))
         chains, owner = trace(design, arguments.chains, arguments.scan_in, arguments.scan_out)
     except (ValueError, KeyError, StopIteration) as error:
         sys.exit(f"scan_chains.py: {error}")

@@ -115,8 +115,10 @@ of its clock.
    ``scan_out``       out   35    chain   south Scan chain outputs
    ================== ===== ===== ======= ===== =========================================
 
-In functional operation ``scan_enable`` and ``scan_mode`` are held low, and
-``scan_out`` is then of no meaning.
+In functional operation ``scan_enable`` and ``scan_mode`` are held low.
+``scan_out[31:0]``, the banks' chains, are then held low, and
+``scan_out[34:32]`` show the last flops of the top's own chains and are of
+no meaning.
 
 2.1 Event link
 --------------

@@ -549,6 +549,11 @@ module range_indexer_tb;
     if (output_checks && $realtime != mgmt_edge_time && $realtime != mgmt_reset_time)
       miss("a register port output changed between mgmt_clk edges");
 
+  // The banks' scan outputs are held low outside test mode
+  always @(posedge core_clk)
+    if (!scan_mode && scan_out[31:0] !== '0)
+      miss("a bank scan output is not low outside test mode");
+
   // ===========================================================================
   // Resets
   // ===========================================================================

@@ -50,6 +50,8 @@ module range_indexer (
   logic [15:0]                 event_tag;
   logic [15:0]                 head_tag;
 
+  logic [4*Banks-1:0]          bank_scan_out;
+
   logic [Banks-1:0]            entry_valid;
   logic [Banks-1:0]            entry_last;
   logic [Banks-1:0][2:0]       entry_count;
@@ -191,9 +193,13 @@ module range_indexer (
       .bus_init       (bus_init[b]),
       .scan_enable    (scan_enable),
       .scan_in        (scan_in[4*b +: 4]),
-      .scan_out       (scan_out[4*b +: 4])
+      .scan_out       (bank_scan_out[4*b +: 4])
     );
   end
+
+  // The banks' chains reach the scan pins from the far row. Outside test
+  // mode the pins are held low, so these wires carry no functional timing.
+  assign scan_out[31:0] = bank_scan_out & {4*Banks{scan_mode}};
 
   // The top's own chains are stitched after synthesis
   assign scan_out[34:32] = '0;
