@@ -13,7 +13,7 @@ from pathlib import Path
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-TRIAL_SIDE          = 126.0
+FROZEN_SIDE         = 126.63
 UTILIZATION_TARGET  = 0.52
 GROWTH              = (1.08, 1.24)
 TOP_LAYER           = "M5"
@@ -367,11 +367,11 @@ def check_outline(design, settings, report):
     width, height = x2 - x1, y2 - y1
     side = float(settings.get("side", "nan"))
     tolerance = 1.0 / design.unit
-    text = f"die {width:.3f} x {height:.3f} um, flow side {side:g} um, trial side {TRIAL_SIDE:g} um"
+    text = f"die {width:.3f} x {height:.3f} um, flow side {side:g} um, frozen side {FROZEN_SIDE:g} um"
     if abs(width - height) > tolerance:
         report.fault("outline", f"{text}: not square")
-    elif abs(width - side) > tolerance or abs(side - TRIAL_SIDE) > tolerance:
-        report.fault("outline", f"{text}: not the trial side")
+    elif abs(width - side) > tolerance or abs(side - FROZEN_SIDE) > tolerance:
+        report.fault("outline", f"{text}: not the side fixed at RTL freeze")
     else:
         report.note("outline", text)
 

@@ -5,10 +5,14 @@
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# Trial side until the outline is frozen from the routed bank.
-# The core starts one row up, so that the lowest rail lies inside the die.
-set side 126.0
-flow_rows [list 0 0 $side $side] [list 0 0.27 $side $side] asap7sc7p5t
+# Side fixed at RTL freeze: B = sqrt((4,024.0 + 4,305.8) / 0.52) = 126.57 um,
+# taken up to 469 rows of 0.27 um.
+# The core starts one row up and ends one row down, so that the lowest and
+# highest rails lie inside the die. At 469 rows the top rail lay on the
+# edge, and the M5 straps that reach down to it stood 23 nm out of the die,
+# where the top's wires to the pins of the mirrored banks shorted with them.
+set side 126.63
+flow_rows [list 0 0 $side $side] [list 0 0.27 $side [expr {$side - 0.27}]] asap7sc7p5t
 
 # Rows stop this far from every SRAM, which leaves room for the M4 pin
 # escapes and keeps short row pieces out.
