@@ -127,7 +127,9 @@ layout_env = FLOW_BLOCK=$(1) \
 layout_scripts = flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/$(2).tcl \
 	$(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2).tcl \
 	  $(if $(filter pdn,$(2)),flow/$(1)/pins.tcl) $(if $(filter place%,$(2)),flow/$(1)/place.tcl) \
-	  $(if $(filter cts,$(2)),flow/$(1)/clock.tcl))
+	  $(if $(filter cts,$(2)),flow/$(1)/clock.tcl flow/common/clock_balance.tcl) \
+	  $(if $(filter cts global_route,$(2)),$(wildcard flow/$(1)/balance.tcl)) \
+	  $(if $(and $(filter global_route,$(2)),$(wildcard flow/$(1)/balance.tcl)),flow/common/clock_balance.tcl))
 
 # $(1) level, $(2) stage, $(3) script in flow/common, $(4) input
 define layout_stage

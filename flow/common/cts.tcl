@@ -81,6 +81,19 @@ foreach {iterm original} $macro_clocks {
 }
 
 # -----------------------------------------------------------------------------
+# Leaf balancing
+# -----------------------------------------------------------------------------
+# Where the level sets ::cts_balance_buffers, every register group and
+# hardened block that the tree reaches early gets delay in front of it,
+# with each block counted at its own insertion delay.
+if {[info exists ::cts_balance_buffers]} {
+    source flow/common/clock_balance.tcl
+    set_propagated_clock [all_clocks]
+    clock_balance_level $::flow_reports/cts_balance.txt placement
+    detailed_placement
+}
+
+# -----------------------------------------------------------------------------
 # Timing behind the tree
 # -----------------------------------------------------------------------------
 # The port budgets count from the mean arrival at the registers, which exists

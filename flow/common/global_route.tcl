@@ -7,6 +7,13 @@ source flow/common/report.tcl
 source flow/common/routing.tcl
 source flow/$::flow_block/global_route.tcl
 
+# The tree is evened out again on the global routes, where the leaves'
+# wires are priced as routed.
+if {[file exists flow/$::flow_block/balance.tcl]} {
+    source flow/$::flow_block/balance.tcl
+    source flow/common/clock_balance.tcl
+}
+
 flow_propagated_constraints
 
 # -----------------------------------------------------------------------------
@@ -32,6 +39,10 @@ flow_report_timing $::flow_reports/grt_first
 # Timing repair on global routes
 # -----------------------------------------------------------------------------
 global_route -start_incremental
+if {[info exists ::cts_balance_buffers] && $::grt_balance} {
+    clock_balance_level $::flow_reports/grt_balance.txt global_routing
+    detailed_placement
+}
 repair_design
 repair_timing -setup -setup_margin $::grt_setup_margin
 repair_timing -hold  -setup_margin $::grt_setup_margin -hold_margin $::grt_hold_margin

@@ -13,5 +13,10 @@ set ::cts_root_buffer BUFx16f_ASAP7_75t_L
 # registers and the top's are clocked together.
 set ::cts_tree_blocks {lookup_bank}
 
-# Port registers must stay within 30 ps of the mean arrival.
-set ::cts_max_skew 30
+# The builder keeps 54 ps of its limit back for legalizing and routing. At
+# 30 ps that left it no room, and it built a tree with 175 ps of skew and
+# its root buffer at the far corner, so it gets the 63 ps that it asks for
+# and the leaves are evened out after it.
+set ::cts_max_skew 63
+
+source flow/range_indexer/balance.tcl
