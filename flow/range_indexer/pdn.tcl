@@ -17,21 +17,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and margins. The M5 straps start 3 um in, so that the last one stands over
 # 4 um from the east edge. At an offset of 1.5 um it stood at the edge, and
 # its stacks to M8 took the tracks of the hit pins, where the router left
-# shorts. The M8 straps run east to west across every bank at a pitch
-# of 10 um per net and the M9 straps north to south, and the M9 straps are
-# the top's supply pins.
+# shorts. The M8 straps run east to west across every bank at a pitch of
+# 10 um per net, which sets where the stacks to the banks' M5 straps stand
+# in the top's M6 and M7 tracks. The M9 straps run north to south at 6 um
+# per net and are the top's supply pins. Both are 2 um wide, the widest
+# that the layers allow. At 1.6 um on both and 10 um on M9 the top dropped
+# 1.63% on VDD against its 1.5% share.
+set ::stack_rows 6
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 1.8
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The default cut pitch breaks the V6 spacing rule in the stacks from M5 to
 # M8, and the cut rule of the layout between M8 and M9, so both are set.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# M6 may be at most 640 nm tall, and a stack that fills the M8 strap's
+# height left its M6 pad too tall, so the stacks keep to six rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $::stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------
@@ -40,7 +46,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # A via stack joins every M8 strap to every bank M5 strap of its net that it
 # crosses. The bank's own drop is computed from these landings.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells lookup_bank -halo {0 0 0 0}
-add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078 -max_rows $::stack_rows
 
 # -----------------------------------------------------------------------------
 # Landings on the banks
@@ -127,7 +133,10 @@ proc check_landings {} {
 # Bump feed points
 # -----------------------------------------------------------------------------
 # The top's drop is taken from bumps 45 um apart on each rail, the VSS bumps
-# set half a pitch from the VDD bumps in x and y. A bump's pad, 16 um
+# set half a pitch from the VDD bumps in x and y. The two arrays mirror each
+# other about the die's centre, so that neither rail has the wider margin at
+# the edges. With the VSS array starting a whole pitch in, VSS dropped 0.15
+# points more than VDD. A bump's pad, 16 um
 # across, lands on every M9 strap of its net beneath it, so each bump feeds
 # those straps at the middle and both ends of its pad. With one point on the
 # nearest strap alone, the thin M9 crowded each bump's current into one
@@ -140,12 +149,14 @@ proc write_feed_points {} {
     set height [flow_microns [$die dy]]
     set out [open $::flow_reports/feed_points.toml w]
     puts $out "# Bump feed points on M9, $pitch um apart on each rail, pads $pad um across"
-    foreach net {VDD VSS} start {0.5 1.0} {
+    foreach net {VDD VSS} shift [list [expr {-$pitch / 4}] [expr {$pitch / 4}]] {
         set straps [lmap box [supply_boxes $net M9] { flow_microns [expr {([lindex $box 0] + [lindex $box 2]) / 2}] }]
         set points {}
         set bumps 0
-        for {set y [expr {$start * $pitch}]} {$y < $height} {set y [expr {$y + $pitch}]} {
-            for {set x [expr {$start * $pitch}]} {$x < $width} {set x [expr {$x + $pitch}]} {
+        set first_x [expr {fmod($width / 2 + $shift, $pitch)}]
+        set first_y [expr {fmod($height / 2 + $shift, $pitch)}]
+        for {set y $first_y} {$y < $height} {set y [expr {$y + $pitch}]} {
+            for {set x $first_x} {$x < $width} {set x [expr {$x + $pitch}]} {
                 set under {}
                 foreach strap $straps {
                     if {abs($strap - $x) <= $pad / 2} { lappend under $strap }
