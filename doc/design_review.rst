@@ -2,9 +2,9 @@
 .. design_review.rst  Review findings and how each is covered
 .. ===========================================================================
 
-=============================
+===============================
 Range-Predicate Indexer: Review
-=============================
+===============================
 
 1 First review
 ==============
@@ -19,9 +19,9 @@ the fix now in the specification, and the test or run that covers it.
    ===== ======== ============================================ ============================================ ==========================================
    ID    Severity Failing case                                 Fix                                          Covered by
    ===== ======== ============================================ ============================================ ==========================================
-   DR-1  serious  Four-entry bank queue with a four-edge credit Both credit loops are five edges and both    Bench run ``workload``:
-                  loop runs dry on the fifth event at full     buffers hold six entries (specification      ``events_per_cycle`` on RTL
-                  rate once any retiming flop is added         section 5.2)
+   DR-1  serious  Four-entry bank queue with a four-edge       Both credit loops are five edges and both    Bench run ``workload``:
+                  credit loop runs dry on the fifth event at   buffers hold six entries (specification      ``events_per_cycle`` on RTL
+                  full rate once any retiming flop is added    section 5.2)
    DR-2  serious  A list write that never wins its SRAM under  SRAM writes are posted with a pending bit    Bench run ``updates``
                   traffic holds ``reg_ack`` low, so the        per bank; SRAM reads are made with lookups
                   enable bit cannot be cleared                 disabled (interface section 4.3)
@@ -71,4 +71,35 @@ Each was checked against the design as it then stood.
                   pending write blocks the port under traffic  read ``PENDING`` clear, or clear
                                                                ``LOOKUP_EN``, before the next SRAM access
                                                                (interface section 4.3)
+   ===== ======== ============================================ ============================================ ==========================================
+
+3 ECO revision
+==============
+
+The ECO revision (specification section 12, interface section 8) changes how
+updates and lookups share the bank's SRAMs, so it was reviewed in the same
+way. Its cases were worked cycle by cycle through the loss counter, the
+holds, the input queue's credit loop and the register port, and checked
+against the base sections that they rely on. Two faults were found.
+
+.. table:: Findings of the ECO review
+
+   ===== ======== ============================================ ============================================ ==========================================
+   ID    Severity Failing case                                 Fix                                          Covered by
+   ===== ======== ============================================ ============================================ ==========================================
+   E-1   minor    Two forced cycles in one bank within one     The bound is 15 edges after one forced       ECO bench run ``eco_stall``: one forced
+                  burst at one event a cycle. The spare entry  cycle and 16 after a second one in the same  cycle in a fresh burst gives 15, repeated
+                  of the six-entry input queue absorbs the     burst, which meets the limit with no         commits to one bank give at most 16
+                  first, so ``ev_ready`` stays high and every  margin. ``ev_ready`` falls for one cycle
+                  later event of the burst leaves at 15 edges. only at the second (specification section
+                  The second holds the queued events a further 12.4, interface section 8.3)
+                  cycle, to 16 edges, where both documents
+                  give 15
+   E-2   minor    Specification section 10 stalls with the     Sections 10 and 11 state the provision and   Text only. The behaviour is covered by
+                  front hold alone for a node or pointer       the model runs without a hold rule of their  ECO bench run ``forced_stall``
+                  update and changes the SRAM selects, and     own and refer to section 12 for the holds
+                  section 11 gives a model failure as the      and the reason for both
+                  reason for both holds. Section 12 sets both
+                  holds for every SRAM, keeps the base selects
+                  and puts that failure down to the model
    ===== ======== ============================================ ============================================ ==========================================

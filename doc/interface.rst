@@ -462,7 +462,8 @@ without reading ``PENDING`` first. Traffic never blocks the register port.
 A forced cycle stalls the bank for one cycle. The hits and their order are
 unchanged. The events then in the bank, and those queued behind the stall,
 leave one cycle later, so an event that meets a forced cycle leaves its last
-beat up to 15 core cycles after acceptance. ``ev_ready`` can be low for one
+beat 15 core cycles after acceptance, and up to 16 when a second forced cycle
+in the same bank falls in the same burst. ``ev_ready`` is then low for one
 cycle because the bank's input queue fills. A bank has at most one forced
 cycle in any 18 core cycles.
 

@@ -410,15 +410,14 @@ to 300 um of wire between them and a bank's.
 
 .. table:: Bank port budgets
 
-   ======================================= ====== ============== ==============
-   Ports                                   Mode   Input delay    Output delay
-   ======================================= ====== ============== ==============
-   ``core_rst_n``, ``lookup_``, ``entry_``, func   578 ps         578 ps
-   ``bus_``
-   ``scan_in``, ``scan_out``               func   700 ps         700 ps
-   ``scan_enable``                         func   50% of period  none
-   all                                     shift  50% of period  50% of period
-   ======================================= ====== ============== ==============
+   ==================================================== ====== ============== ==============
+   Ports                                                Mode   Input delay    Output delay
+   ==================================================== ====== ============== ==============
+   ``core_rst_n``, ``lookup_``, ``entry_``, ``bus_``    func   578 ps         578 ps
+   ``scan_in``, ``scan_out``                            func   700 ps         700 ps
+   ``scan_enable``                                      func   50% of period  none
+   all                                                  shift  50% of period  50% of period
+   ==================================================== ====== ============== ==============
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5%
 OCV on cells and nets. The SRAMs have a typical view only and are derated
@@ -431,10 +430,11 @@ the cells at each level.
 ================
 
 The ECO adds a 4-bit counter per bank. After 16 consecutive cycles in which a
-waiting update lost its SRAM to a lookup, the update takes the next cycle and
-the bank stalls: the front hold for the node and pointer SRAMs, the full hold
-for a list SRAM. It changes the SRAM enable and address selects and the
-inputs of both hold registers. Macros and the clock tree stay as they are, at
+waiting update lost its SRAM to a lookup, the bank stalls for one cycle and
+the update takes its SRAM in that cycle. The counter reads the lookup-read
+and request terms of the SRAM selects and drives the inputs of the hold
+registers, so its logic sits beside the SRAM enable and address paths.
+Section 12 gives the holds that it sets. Macros and the clock tree stay as they are, at
 most 300 cells are added or moved per bank, and the new flops join an
 existing clock-gate leaf and scan chain. The base layout keeps the
 low-density area of section 7.1 for it.
@@ -444,19 +444,20 @@ low-density area of section 7.1 for it.
 
 Two Murphi models, run by ``make model`` outside continuous integration,
 check the hit ordering and the bank pipeline before sign-off relies on the
-testbench alone. Their runs are listed below (Rumur, two threads).
+testbench alone. The runs of the base revision's models, before the ECO
+patch, are listed below (Rumur, two threads). Section 12.6 gives the runs of
+the patched model.
 
 .. table:: Model runs
 
-   =========================== ========= ======== =====================================
-   Run                         States    Time     Outcome
-   =========================== ========= ======== =====================================
-   ``hit_order``               4,256,127 74-90 s  no error
-   ``bank_pipeline_eco``       1,311,984 101 s    no error
-   ``bank_pipeline_base``      959,754   129 s    update starvation only, as expected
-   ``bank_pipeline_watermark5`` about     1 s      hit FIFO overflow, as expected
-                               34,000
-   =========================== ========= ======== =====================================
+   ============================ ============ ======== =====================================
+   Run                          States       Time     Outcome
+   ============================ ============ ======== =====================================
+   ``hit_order``                4,256,127    74-90 s  no error
+   ``bank_pipeline_eco``        1,311,984    101 s    no error
+   ``bank_pipeline_base``       959,754      129 s    update starvation only, as expected
+   ``bank_pipeline_watermark5`` about 34,000 1 s      hit FIFO overflow, as expected
+   ============================ ============ ======== =====================================
 
 The hit-order model has two banks with two-entry merge buffers, two IDs an
 entry and a beat limit of three, a two-entry tag FIFO and a hit link limited
@@ -499,9 +500,9 @@ The rules that the models settled are listed below.
   set until the stage moves on.
 * In the ECO revision the 16th lost cycle sets both holds for one cycle, and
   the update is then granted by the normal rule, at most 17 edges after it
-  was posted. A forced update that set the front hold alone could write a
-  held event's end entry twice in the model, so the ECO sets both holds for
-  every SRAM.
+  was posted. In this model a forced update that set the front hold alone
+  wrote a held event's end entry twice, because the model's list stage,
+  unlike the bank's, kept a finished event under a front hold (section 12.2).
 
 12 ECO revision
 ===============
@@ -636,10 +637,14 @@ chances of a grant, and no cycle of a waiting update is neither a loss nor a
 grant, so no workload lengthens the wait. The edges at the bank's ports that
 follow from it are given in the interface datasheet (section 8.1).
 
-A forced cycle stalls its bank for one cycle. Every event that is in the
-bank then, or that is queued behind the stall before the top's ``ev_ready``
-falls, leaves one cycle later, so an event that meets one forced cycle leaves
-its last beat 15 edges after acceptance (limit 16). A bank has at most one
+A forced cycle stalls its bank for one cycle. The input queue's spare entry
+(section 5.2) absorbs one forced cycle, so ``ev_ready`` stays high and every
+later event of an unbroken burst leaves one cycle later, 15 edges after
+acceptance. A second forced cycle in the same bank before the burst pauses
+holds the queued events one more cycle, to 16 edges, and ``ev_ready`` then
+falls for one cycle, which returns the bank to one cycle of delay. The limit
+of 16 is met with no margin, and each forced cycle after the first in a burst
+costs one event slot. A bank has at most one
 forced cycle in any 18 cycles (the grant, a cycle without an update and 16
 losses), and with no update waiting the sustained rate is unchanged.
 
@@ -649,8 +654,8 @@ losses), and with no update waiting the sustained rate is unchanged.
 The revision adds the counter, the loss detection over the five SRAMs and
 one input term to each hold register, all in the bank's SRAM port and hold
 logic. The counter's four flops have a synchronous reset and the ungated core
-clock, as the hold registers have, so they join the existing clock leaf of
-the hold registers and an existing scan chain without a new clock gate.
+clock, as the hold registers have, so they join existing leaves of the
+ungated core clock and an existing scan chain without a new clock gate.
 Macros, pins and the clock tree are unchanged. The ECO is applied as a script
 on the routed bank within 300 added or moved cells, and its count against
 the base database is reported with that step.
