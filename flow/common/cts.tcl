@@ -78,6 +78,15 @@ foreach {iterm original} $macro_clocks {
     $iterm connect $best
     puts [format "macro clock %-44s on %s, %.1f um from its driver" \
         [[$iterm getInst] getName] [$best getName] [flow_microns $best_distance]]
+
+    # A buffer beside the leaf's driver takes the wire to the macro. Hung on
+    # the leaf itself, a list SRAM 37 um away slowed the leaf's edges to
+    # 67.6 ps at TT against the 60 ps limit.
+    lassign [[$best getFirstOutput] getAvgXY] found leaf_x leaf_y
+    insert_buffer -buffer_cell [lindex $::cts_buffers 1] \
+        -load_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [flow_microns $leaf_x] [flow_microns $leaf_y]] \
+        -buffer_name macro_clock -net_name macro_clock_net
 }
 
 # -----------------------------------------------------------------------------
