@@ -69,7 +69,9 @@
       "+test=mgmt_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=eco_stall",
+      "+test=eco_mgmt_reset"
     ]
   },
   "spec": "doc/specification.rst",

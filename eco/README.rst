@@ -31,6 +31,8 @@ below.
    ``model.patch``       The counter, the forced cycle and initialization in
                          the pipeline model, and a run without the holds that
                          must fail
+   ``tb.patch``          The forced-cycle bench at the bank's ports, two top
+                         runs, and the base checks that expected starvation
    ===================== ====================================================
 
 2 Make targets
@@ -50,6 +52,8 @@ listed below.
    ``eco-lint``      Verilator lint of the patched bank
    ``eco-tb``        Every testbench run, or those that ``ECO_TB_RUNS`` names
                      (``ECO_TB_RUNS="bank1 bank2"``)
+   ``eco-tb-base``   The forced-cycle bench on the base bank, which must
+                     fail its bound check
    ``eco-model``     The protocol models, in ``build/eco/model/``
    ``eco-function``  The sign-off command's function checks of
                      ``signoff/lookup_bank_eco.toml``

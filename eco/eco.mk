@@ -11,7 +11,7 @@ ECO_PATCHES     = $(sort $(wildcard eco/*.patch))
 ECO_COPY_DIRS   = rtl tb tests model
 ECO_COPY_FILES := $(shell find $(ECO_COPY_DIRS) -type f ! -name '*.pyc' ! -path '*/__pycache__/*' | LC_ALL=C sort)
 
-.PHONY: eco-rtl eco-lint eco-tb eco-model eco-function
+.PHONY: eco-rtl eco-lint eco-tb eco-tb-base eco-model eco-function
 
 # -----------------------------------------------------------------------------
 # Patched copy
@@ -52,6 +52,12 @@ eco-lint: eco-rtl
 eco-tb: eco-rtl
 	$(MAKE) -C $(ECO_SRC) -I $(CURDIR) -f tb/tb.mk TB_BUILD=$(abspath $(ECO_BUILD))/tb \
 	    $(if $(ECO_TB_RUNS),$(ECO_TB_RUNS:%=tb-%),tb)
+
+# The forced-cycle bench built on the base bank, whose lookups starve an
+# update, must fail its bound check.
+eco-tb-base: eco-rtl
+	$(MAKE) -C $(ECO_SRC) -I $(CURDIR) -f tb/tb.mk TB_BUILD=$(abspath $(ECO_BUILD))/tb_base \
+	    FORCED_TB_RTL="$(abspath $(wildcard rtl/macros/*.v rtl/common/*.sv rtl/bank/*.sv))" tb-forced-base
 
 # The model runs start their verifiers by a relative path, so their folder
 # is given relative to the copy.
