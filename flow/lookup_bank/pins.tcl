@@ -34,4 +34,8 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set_io_pin_constraint -region [format "top:%.2f-%.2f" $from $to] \
         -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
+# Pins reach 0.27 um into the bank. At the default 84 nm the top's vias on
+# the mirrored banks' pins overhung them by 9 nm into the bank's blockage,
+# and the router left shorts there.
+set_pin_length -ver_length 0.27
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
