@@ -9,11 +9,15 @@ set banks [flow_macros lookup_bank]
 if {[llength $banks] != 8} { error "floorplan: expected 8 banks, found [llength $banks]" }
 set side [flow_microns [[[lindex $banks 0] getMaster] getWidth]]
 
-# Channel c, bands e and margins m are the plan's, and the spine s follows
-# from the 2:1 outline.
+# Channel c and bands e are the plan's, and the spine s follows from the
+# 2:1 outline, which fixes the height at 2B + 1.5c + e whatever the margins
+# m are. At m = 4 um the 19 um spine east of the middle channel had to carry
+# 2,399 nets across 2,371 tracks, and global routing failed there, while the
+# margins hold only the pins' first cells. The margins give 2 um each to
+# the spine, which grows to 23 um.
 set channel 10.0
 set band    12.0
-set margin  4.0
+set margin  2.0
 set spine   [expr {1.5 * $channel + $band - 2 * $margin}]
 set width   [expr {4 * $side + 3 * $channel + 2 * $band}]
 set height  [expr {2 * $side + $spine + 2 * $margin}]
