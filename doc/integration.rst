@@ -42,11 +42,13 @@ groups are listed below.
    ======================================== ===== ====== ===== ==============================================
    Ports                                    Pins  Edge   Layer Place
    ======================================== ===== ====== ===== ==============================================
-   ``ev_valid``, ``ev_ready``, ``ev_tag``,  282   west   M6    anywhere along the edge
+   ``ev_valid``, ``ev_tag``,                281   west   M6    anywhere along the edge
    ``ev_attr_valid``, ``ev_attr``
-   ``hit_valid``, ``hit_last``,             151   east   M6    anywhere along the edge
-   ``hit_tag``, ``hit_count``, ``hit_id``,
+   ``ev_ready``                             1     west   M6    within 20 um of the south corner
+   ``hit_last``, ``hit_tag``,               150   east   M6    anywhere along the edge
+   ``hit_count``, ``hit_id``,
    ``hit_credit``
+   ``hit_valid``                            1     east   M6    within 20 um of the south corner
    ``core_clk``, ``mgmt_clk``,              158   south  M7    within 30 um of the middle of the edge
    ``mgmt_rst_n``, ``reg_*``,
    ``scan_enable``, ``scan_mode``,
@@ -56,7 +58,9 @@ groups are listed below.
    ======================================== ===== ====== ===== ==============================================
 
 The core reset stands apart because it gates ``ev_ready`` in the west band and
-``hit_valid`` in the east band in the cycle in which it arrives. The widths and
+``hit_valid`` in the east band in the cycle in which it arrives, and those two
+pins stand at the south ends of their edges so that both gates are within its
+reach. The widths and
 meanings of the ports are those of the interface datasheet (section 2).
 
 Each bank has all its signal pins on M5 on the edge that faces the top's

@@ -16,8 +16,13 @@ set reach  30.0
 # The core reset gates ev_ready in the west band and hit_valid in the east
 # band within the cycle it arrives. The hit link leaves it 311 ps and the
 # event link 534 ps, so its pin stands on the south edge three quarters of
-# the way east, where both gates are within reach.
+# the way east, and ev_ready and hit_valid stand at the south ends of their
+# edges, so that both gates sit near the south edge within reach. With
+# hit_valid half-way up the east edge, the way to its gate ran 130 um north
+# and 140 um east, and one layout missed by 107 ps. On the east edge, the
+# reset reached ev_ready 21 ps late across the spine.
 set reset_at [expr {0.75 * $width}]
+set gated_end 20.0
 
 set west {}
 set east {}
@@ -25,11 +30,12 @@ set south {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
+    if {$name in {core_rst_n ev_ready hit_valid}} continue
     if {[string match ev_* $name]} {
         lappend west $name
     } elseif {[string match hit_* $name]} {
         lappend east $name
-    } elseif {$name ne "core_rst_n"} {
+    } else {
         lappend south $name
     }
 }
@@ -40,6 +46,8 @@ set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$middle - $reach
     -pin_names $south
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$reset_at - 5}] [expr {$reset_at + 5}]] \
     -pin_names core_rst_n
+set_io_pin_constraint -region [format "left:0-%.2f" $gated_end]  -pin_names ev_ready
+set_io_pin_constraint -region [format "right:0-%.2f" $gated_end] -pin_names hit_valid
 # Pins stand four tracks apart. At the default spacing the 151 hit pins
 # filled 23 um of the east edge, one every second M6 track, and the router
 # left shorts on M7 where their wires turned north and south at the edge.
