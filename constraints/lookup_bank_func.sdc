@@ -65,14 +65,14 @@ set_output_delay {*}$core -max 578 $bus_out
 set_output_delay {*}$core -min 0   $bus_out
 
 # Scan
-# A chain's ends get only 162 ps inside the bank, because the top spends half
-# the period outside its own scan pins and up to 300 um of wire between them
-# and the bank's.
+# The top holds both ends of every bank chain low outside test mode, so in
+# this mode the chain ends carry no path from the top and take half the
+# period, as in shift.
 set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 set_input_delay  {*}$core -max 445 [get_ports scan_enable]
 set_input_delay  {*}$core -min 0   [get_ports scan_enable]
-set_input_delay  {*}$core -max 700 $scan_in
+set_input_delay  {*}$core -max 445 $scan_in
 set_input_delay  {*}$core -min 0   $scan_in
-set_output_delay {*}$core -max 700 $scan_out
+set_output_delay {*}$core -max 445 $scan_out
 set_output_delay {*}$core -min 0   $scan_out

@@ -120,6 +120,24 @@ proc port_net {name} {
     return $bterm
 }
 
+# Where the level names a test-mode port and a gate in ::scan_port_gate,
+# each chain meets its scan ports through that gate, so that the ports carry
+# no path in functional mode, where case analysis holds the test mode low.
+proc scan_gate {name input} {
+    lassign $::scan_port_gate mode cell
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "scan_stitch: no cell $cell" }
+    set mode_net [[$block findBTerm $mode] getNet]
+    if {$mode_net eq "NULL"} { error "scan_stitch: port $mode has no net" }
+    set gate [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$gate findITerm A] connect $input
+    [$gate findITerm B] connect $mode_net
+    [$gate findITerm Y] connect $output
+    return $output
+}
+
 set report [open $::flow_reports/scan_chains.txt w]
 puts $report [format "%-6s %-10s %7s  %s" chain clock flops "first .. last"]
 dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
@@ -130,6 +148,7 @@ dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
         set net [odb::dbNet_create $block "scan_in\[$port\]"]
         $input connect $net
     }
+    if {[info exists ::scan_port_gate]} { set net [scan_gate scan_in_gate_$port $net] }
     foreach entry $order {
         set inst [lindex $entry 0]
         set si [$inst findITerm SI]
@@ -149,6 +168,7 @@ dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
             odb::dbNet_destroy $tied
         }
     }
+    if {[info exists ::scan_port_gate]} { set net [scan_gate scan_out_gate_$port $net] }
     $output connect $net
 
     set clock [lindex $::scan_chain_clocks $chain]
@@ -159,6 +179,7 @@ dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
     close $listing
 }
 close $report
+if {[info exists ::scan_port_gate]} { global_connect }
 
 flow_hook before_save
 flow_save

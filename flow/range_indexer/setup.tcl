@@ -22,6 +22,10 @@ set ::scan_first_chain  32
 set ::scan_chain_clocks {core_clk core_clk mgmt_clk}
 set ::scan_not_last     {*_sync.first*}
 set ::scan_order        nearest
+# The top's chains meet their scan ports through gates on scan_mode, as the
+# banks' chains do in the RTL, since a chain's ends can lie anywhere in the
+# spine and missed the ports' functional budgets by up to 56 ps.
+set ::scan_port_gate    {scan_mode AND2x2_ASAP7_75t_R}
 set ::test_ports        {}
 
 # Target density of global placement. The top's cells fill about 12% of the

@@ -50,6 +50,7 @@ module range_indexer (
   logic [15:0]                 event_tag;
   logic [15:0]                 head_tag;
 
+  logic [4*Banks-1:0]          bank_scan_in;
   logic [4*Banks-1:0]          bank_scan_out;
 
   logic [Banks-1:0]            entry_valid;
@@ -192,13 +193,14 @@ module range_indexer (
       .bus_pending    (bus_pending[b]),
       .bus_init       (bus_init[b]),
       .scan_enable    (scan_enable),
-      .scan_in        (scan_in[4*b +: 4]),
+      .scan_in        (bank_scan_in[4*b +: 4]),
       .scan_out       (bank_scan_out[4*b +: 4])
     );
   end
 
   // The banks' chains reach the scan pins from the far row. Outside test
-  // mode the pins are held low, so these wires carry no functional timing.
+  // mode both ends are held low, so these wires carry no functional timing.
+  assign bank_scan_in   = scan_in[31:0] & {4*Banks{scan_mode}};
   assign scan_out[31:0] = bank_scan_out & {4*Banks{scan_mode}};
 
   // The top's own chains are stitched after synthesis
