@@ -34,8 +34,8 @@ The design is built in ASAP7. The main figures are listed below.
    Event to last hit               14 core cycles (limit 16)
    Banks                           8, each with five SRAM macros
    Planned cells                   about 23,000 per bank, 13,000 at the top
-   Bank outline                    square at 52% utilization, 126 um in trial
-   Top outline                     2:1, 558 um x 279 um in trial
+   Bank outline                    126.63 um square, 51.9% utilization
+   Top outline                     2:1, 560.5 um x 280.3 um
    Routing layers                  banks M1 to M5, top M6 and M7, power M8 M9
    =============================== ===========================================
 
@@ -70,6 +70,46 @@ which keeps the top from sending events or register requests in that cycle.
 domain's synchronized reset. The synchronizer's output falls as soon as the
 reset is asserted, so none of these outputs stays high in the cycle in which
 the reset arrives.
+
+2.3 Clock trees
+---------------
+
+Each level builds its own tree for ``core_clk`` and ``mgmt_clk``. The bank's
+tree starts at its ``core_clk`` pin and reaches 6,624 flops, its clock
+gates and the five SRAMs. The SRAMs are left off the tree while it is built,
+since the tree builder would give them a tree of their own clocked well ahead
+of the flops, and each SRAM clock pin is then driven by its own buffer beside
+the nearest ungated leaf driver. The bank's tree is built to the tree
+builder's 30 ps bound on skew. The builder does not always meet it (47 ps of
+register skew at SS on the routed bank of run 18), and no limit of the
+requirements applies to it, because the bank's hold paths are repaired
+against the skew that is built and its setup slack is met with it at every
+corner. The bank's timing views carry the tree as a minimum and a maximum
+clock tree path from ``core_clk``.
+
+The top's tree is built in two steps. The tree builder first builds a tree
+from the ``core_clk`` pin in the middle of the south edge, up the middle
+channel to the spine, with each bank's clock pin as a sink that carries the
+bank's own insertion delay. Its skew limit is 63 ps, the least at which its
+reserve for routing leaves it room. A scripted pass then takes each group of
+flops that share a leaf net, and each bank clock pin, and puts delay in
+front of every group that the tree reaches more than 8 ps ahead of the latest
+group, until none is. A bank pin is counted at its arrival plus the bank's
+insertion delay D, the middle of the minimum and maximum clock tree paths in
+the bank's slow-corner view, so that the bank's flops and the top's are
+clocked together. With L the latest arrival at the top's flops, each bank
+pin is aimed at
+
+   T = L - D
+
+The delay goes in front of a group's own leaf driver, so that the leaf net
+stays as the builder laid it. The figures of the routed top, the target
+latencies and the measured arrivals are given in the run records (clock
+report and flat timing). On the global routes the spine's leaves, which run
+through the most crowded part of the die, read later than the placement
+estimate by which the pass balances them, so the top's register skew after
+routing is larger than at placement. Port registers, in the west and east
+bands, stay within the port skew limit of 44.5 ps.
 
 3 Bank
 ======
@@ -313,8 +353,15 @@ side follows from the final standard-cell area A:
    B = sqrt((4,024 um2 + A) / 0.52)
 
 Scan flops, hold buffers on the 559 SRAM inputs and 8% to 24% growth from the
-scan netlist to routing put A near 4,200 um2, so B is about 126 um. Trial
-runs use 126 um, and the outline is fixed at RTL freeze from the routed bank.
+scan netlist to routing put A near 4,200 um2, so B is about 126 um, the side
+of the trial runs. The outline was fixed at RTL freeze from the routed bank of
+the trial side, with A = 4,305.8 um2:
+
+   B = sqrt((4,024.0 + 4,305.8) / 0.52) = 126.57 um
+
+taken up to 126.63 um, 469 rows of 0.27 um, which gives 51.9%. The rows start
+one row above the bottom edge and end one row below the top edge, so that
+both outer rails and the M5 straps that reach them lie inside the die.
 
 All bank pins lie on the edge that faces the spine, north in the bank's own
 frame. The macros sit along the south and west edges, with their pins on
@@ -353,8 +400,12 @@ and south margins. A 2:1 outline then gives
 
    s = 1.5c + e - 2m
 
-whatever B is. With B = 126 um, c = 10 um, e = 12 um and m = 4 um, the die is
-558 um x 279 um and the spine is 19 um. The bottom row is placed R0 and the
+whatever B is, and a height of 2B + 1.5c + e whatever m is. With
+B = 126.63 um, c = 10 um and e = 12 um the die is 560.5 um x 280.3 um. The
+margins hold only the first cells behind the south pins, so they are 2 um
+and the spine is 23 um. At m = 4 um the 19 um spine east of the middle
+channel could not carry the nets that cross it. Each channel shrinks to the
+largest multiple of the M5 pitch within 10 um (9.978 um). The bottom row is placed R0 and the
 top row MX, so every bank's pins face the spine. The west band holds the
 event input register and the tag FIFO, the east band the hit output register
 and the credit counter. The spine holds the merge buffers, the merge and the
@@ -374,6 +425,26 @@ segments between them count in the bank's share. The top's drop is computed
 from bump feed points at a pitch of 45 um or less. Each bump's pad, 16 um
 across, feeds every M9 strap of its net beneath it. SRAM power for IR is
 5 mW per 64x256 and per 256x64 and 2 mW per 128x64.
+
+The top's straps are sized from its current. At 317 mW and 0.63 V each rail
+carries about 0.50 A, shared by about 78 bumps of each net over the
+157,000 um2 die, so about 6.5 mA a bump. The M9 straps carry it from the
+bumps. M9 reads 0.4 ohm a square in sign-off, so a strap of width w over the
+22.5 um from a bump to the point half-way to the next drops
+
+   V = (I_strap / 2) x 0.4 x 22.5 / w / 2
+
+for a load drawn evenly along it, where I_strap is the bump's current shared
+by the straps under its pad. With 2 um straps (the widest that M8 and M9
+allow) at 6 um per net, a pad covers about 2.7 straps of its net, so
+I_strap is about 2.4 mA and V about 2.7 mV, 0.43% of 0.63 V, within the
+top's 1.5%. With 1.6 um straps at 10 um per net the same estimate gives
+about 6 mV, and sign-off read 1.63% on VDD there. The M8 straps stay at
+10 um per net, because each crossing of an M8 strap with a bank M5 strap of
+its net carries a via stack through the top's only signal layers above the
+banks. The stacks keep to six rows of cuts, so their M6 pads (0.44 um) stay
+within the 640 nm width limit of M6. The two bump arrays mirror each other
+about the die's centre, so neither rail has the wider margin at the edges.
 
 9 Timing budgets
 ================
@@ -404,9 +475,9 @@ each bank wire: one flop and up to 500 um of repeated wire. The outside part
 of each bank port is therefore 65% of the period (578 ps), which leaves the
 bank 889 - 578 - 27 = 284 ps and splits the spare time about evenly. The
 bank's budgets are listed below. Minimum delays are zero, so the bank closes
-its own input hold. The scan chain ends get only 162 ps inside the bank,
-because the top keeps half the period outside its own scan pins and needs up
-to 300 um of wire between them and a bank's.
+its own input hold. The top holds both ends of every bank chain low outside
+test mode (``scan_mode`` low), so in functional mode the chain ends carry no
+path from the top, and the bank gives them half the period, as in shift.
 
 .. table:: Bank port budgets
 
@@ -414,7 +485,7 @@ to 300 um of wire between them and a bank's.
    Ports                                                Mode   Input delay    Output delay
    ==================================================== ====== ============== ==============
    ``core_rst_n``, ``lookup_``, ``entry_``, ``bus_``    func   578 ps         578 ps
-   ``scan_in``, ``scan_out``                            func   700 ps         700 ps
+   ``scan_in``, ``scan_out``                            func   50% of period  50% of period
    ``scan_enable``                                      func   50% of period  none
    all                                                  shift  50% of period  50% of period
    ==================================================== ====== ============== ==============
