@@ -14,6 +14,8 @@ include flow/flow.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/flat.mk
+include eco/layout.mk
+include eco/top.mk
 include flow/handoff.mk
 include dft/dft.mk
 include tb/tb.mk
@@ -36,7 +38,8 @@ $(SIGNOFF_LEVELS:%=%-function): %-function:
 # -----------------------------------------------------------------------------
 # The top's grid stage writes the bumps' feed points and the landings of its
 # via stacks on the bank. The sign-off configurations hold copies of them.
-FEED_POINTS = lookup_bank:bank_sources range_indexer:feed_points
+FEED_POINTS = lookup_bank:bank_sources range_indexer:feed_points \
+              lookup_bank_eco:bank_sources range_indexer_eco:feed_points
 feed_point_source = "the top's power grid stage"
 
 .PHONY: power-sources power-sources-check

@@ -1,0 +1,33 @@
+# =============================================================================
+# top.mk  Top level of the ECO revision
+# =============================================================================
+
+# The ECO changes nothing at the top but the banks. The revision's top is the
+# base top's routed layout with the ECO bank's views: its DEF, netlist and
+# parasitics are the base top's, and its GDS merges the ECO bank's GDS.
+ECO_TOP_DIR  = $(BUILD_DIR)/range_indexer_eco
+ECO_TOP_BASE = $(BUILD_DIR)/range_indexer
+
+.PHONY: range_indexer_eco-gds
+
+$(ECO_TOP_DIR)/6_final.stamp: FORCE | $(ECO_TOP_BASE)/6_final.odb
+	@$(STAMP) $@ $(ECO_TOP_BASE)/6_final.def $(ECO_TOP_BASE)/6_final.v $(ECO_TOP_BASE)/6_final.spef
+
+$(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/6_final.stamp
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	@cp $(ECO_TOP_BASE)/6_final.def $(ECO_TOP_BASE)/6_final.v $(ECO_TOP_BASE)/6_final.spef $(ECO_TOP_DIR)/
+
+$(ECO_TOP_DIR)/6_final.gds.stamp: FORCE | $(ECO_TOP_DIR)/6_final.def $(ECO_DIR)/6_final.gds
+	@STAMP_SETTINGS='$(STREAM_EMPTY)' $(STAMP) $@ $(ECO_TOP_DIR)/6_final.def flow/common/stream.py \
+	    $(STREAM_TECH) $(CELL_LEFS) $(call macro_lefs,range_indexer) $(CELL_GDS) $(ECO_DIR)/6_final.gds
+
+$(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final.gds.stamp
+	@echo "stream     range_indexer_eco 6_final"
+	@$(STREAM_PYTHON) flow/common/stream.py --def $(ECO_TOP_DIR)/6_final.def --top range_indexer \
+	    --tech $(STREAM_TECH) --lef $(CELL_LEFS) $(call macro_lefs,range_indexer) \
+	    --gds $(CELL_GDS) $(ECO_DIR)/6_final.gds \
+	    --allow-empty '$(STREAM_EMPTY)' --blocks lookup_bank --output $@ \
+	    > $(ECO_TOP_DIR)/logs/6_final_gds.log 2>&1 \
+	    || { tail -n 30 $(ECO_TOP_DIR)/logs/6_final_gds.log; exit 1; }
+
+range_indexer_eco-gds: $(ECO_TOP_DIR)/6_final.gds lookup_bank_eco-views
