@@ -58,6 +58,16 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "eco: $buffered input ports given a buffer"
 
+# Shift-mode hold. The flow's constraints hold scan_mode low, so the paths
+# through the scan port gates, which only shift times, get no hold repair
+# before this point. One such path missed hold by 11.5 ps at FF in shift.
+if {[info exists ::eco_shift_sdc]} {
+    flow_read_sdc $::eco_shift_sdc
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $margin
+    flow_propagated_constraints
+}
+
 
 # Every net that lost a buffer loses its wires and is routed again, and the
 # rest keep theirs.

@@ -8,8 +8,15 @@ source flow/common/report.tcl
 # -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
+# Ports in ::repair_free_ports lose their case analysis for the electrical
+# repair alone, so that a net held constant in the flow, such as the scan
+# enable, still gets a buffer tree for its slew in the mode that drives it.
 estimate_parasitics -placement
+if {[info exists ::repair_free_ports]} {
+    foreach port $::repair_free_ports { unset_case_analysis [get_ports $port] }
+}
 repair_design
+flow_constraints
 detailed_placement
 check_placement -verbose
 

@@ -12,3 +12,6 @@ set ::route_top_layer    M7
 # Hold at FF keeps 5 ps after a hold buffer is taken out.
 set ::eco_hold_margin  5
 set ::port_buffer_cell BUFx4_ASAP7_75t_R
+
+# Shift-mode constraints for the ECO stage's hold repair of the scan paths
+set ::eco_shift_sdc constraints/range_indexer_shift.sdc

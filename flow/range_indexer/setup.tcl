@@ -27,6 +27,10 @@ set ::scan_order        nearest
 # spine and missed the ports' functional budgets by up to 56 ps.
 set ::scan_port_gate    {scan_mode AND2x2_ASAP7_75t_R}
 set ::test_ports        {}
+# The scan enable reaches every flop and clock gate of the top. Held by case
+# analysis, it got no buffer tree, and 63 pins saw 363 ps of slew against
+# the 320 ps limit at sign-off.
+set ::repair_free_ports {scan_enable scan_mode}
 
 # Target density of global placement. The top's cells fill about 12% of the
 # rows outside the banks. A low target spreads them, so that the buses that
