@@ -47,7 +47,10 @@ clock_spef = $(wildcard $(BUILD_DIR)/$(1)/$(2).spef)
 # -----------------------------------------------------------------------------
 # Netlist of a layout
 # -----------------------------------------------------------------------------
-scan_def            = $(BUILD_DIR)/$(1)/$($(1)_SCAN_STAGE).def
+# A level's layout is read from its own build folder, unless <level>_DFT_DIR
+# names another, as for the ECO revision.
+dft_dir             = $(or $($(1)_DFT_DIR),$(BUILD_DIR)/$(1))
+scan_def            = $(call dft_dir,$(1))/$($(1)_SCAN_STAGE).def
 scan_block_netlists = $(foreach block,$($(1)_BLOCKS),$(DFT_BUILD)/$(block)/netlist.v)
 scan_settings       = chains=$($(1)_SCAN_CHAINS) clocks=$($(1)_SCAN_CLOCKS) held=$($(1)_SCAN_HELD) \
                       seed=$(DFT_SEED) srams=$(DFT_SRAMS)
@@ -105,7 +108,7 @@ clock_inputs = $(foreach stage,$($(1)_CLOCK_STAGES),$(BUILD_DIR)/$(1)/$(stage).d
 # Rules of one level
 # -----------------------------------------------------------------------------
 define dft_rules
-$(DFT_BUILD)/$(1)/netlist.stamp: FORCE | $(BUILD_DIR)/$(1)/$($(1)_SCAN_STAGE).odb
+$(DFT_BUILD)/$(1)/netlist.stamp: FORCE | $(call dft_dir,$(1))/$($(1)_SCAN_STAGE).odb
 	@STAMP_SETTINGS='$(DFT_PHYSICAL_CELLS)' $(STAMP) $$@ \
 	    $(call scan_def,$(1)) dft/write_netlist.tcl $(CELL_LEFS) $(call macro_lefs,$(1))
 

@@ -31,3 +31,24 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final.gds.stamp
 	    || { tail -n 30 $(ECO_TOP_DIR)/logs/6_final_gds.log; exit 1; }
 
 range_indexer_eco-gds: $(ECO_TOP_DIR)/6_final.gds lookup_bank_eco-views
+
+# -----------------------------------------------------------------------------
+# Measurements of the revision
+# -----------------------------------------------------------------------------
+# The base rules run again on the revision's layouts, in folders of their
+# own: the scan flush of both levels, flat timing with the ECO bank in every
+# place, and the bank's four-state reset check on the patched RTL.
+.PHONY: eco-scan-flush eco-flat-timing eco-xcheck eco-measures
+eco-scan-flush: lookup_bank_eco-gds range_indexer_eco-gds
+	$(MAKE) --no-print-directory DFT_BUILD=$(BUILD_DIR)/dft_eco \
+	    lookup_bank_DFT_DIR=$(ECO_DIR) range_indexer_DFT_DIR=$(ECO_TOP_DIR) \
+	    lookup_bank-scan-flush range_indexer-scan-flush
+
+eco-flat-timing: lookup_bank_eco-gds range_indexer_eco-gds
+	$(MAKE) --no-print-directory FLAT_DIR=$(BUILD_DIR)/flat_eco \
+	    FLAT_BANK_NETLIST=$(ECO_DIR)/6_final.v FLAT_BANK_SPEF=$(ECO_DIR)/6_final.spef flat-timing
+
+eco-xcheck:
+	$(MAKE) --no-print-directory eco-tb ECO_TB_RUNS=xcheck
+
+eco-measures: eco-changes lookup_bank_eco-equiv eco-scan-flush eco-flat-timing eco-xcheck
