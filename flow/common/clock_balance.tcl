@@ -116,10 +116,15 @@ proc clock_balance {clock buffers tolerance rounds block_delays report {parasiti
                 if {$target - $arrival <= $tolerance} continue
                 set pins [lindex [dict get $groups $name] 0]
                 lassign [clock_delay_point [string match block:* $name] $pins] loads x y
-                set inst [insert_buffer -buffer_cell [lindex $buffers 0] -load_pins $loads \
+                set inst [insert_buffer -buffer_cell [lindex $buffers end] -load_pins $loads \
                     -location [list [flow_microns $x] [flow_microns $y]] \
                     -buffer_name clock_balance -net_name clock_balance_net]
-                clock_size_buffer $inst $buffers $pins [lindex [dict get $groups $name] 1] $target
+                # A buffer that drives the registers itself, behind a clock
+                # gate, keeps to the three largest sizes. Sized for delay
+                # alone, a BUFx2 there left 24 register clock pins at
+                # 63.7 ps of slew at TT against the 60 ps limit.
+                set sizes [expr {[llength $loads] > 1 ? [lrange $buffers end-2 end] : $buffers}]
+                clock_size_buffer $inst $sizes $pins [lindex [dict get $groups $name] 1] $target
                 incr inserted
             }
         }

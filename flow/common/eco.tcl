@@ -59,12 +59,26 @@ foreach port [all_inputs -no_clocks] {
 puts "eco: $buffered input ports given a buffer"
 
 # Shift-mode hold. The flow's constraints hold scan_mode low, so the paths
-# through the scan port gates, which only shift times, get no hold repair
-# before this point. One such path missed hold by 11.5 ps at FF in shift.
+# from the scan inputs through their gates, which only shift times, get no
+# hold repair before this point (one missed by 11.5 ps at FF). Each such end
+# that misses the margin gets buffers in front of it. A general hold repair
+# under these constraints also padded functional paths and cost 42 ps of
+# setup on hit_credit.
 if {[info exists ::eco_shift_sdc]} {
     flow_read_sdc $::eco_shift_sdc
     set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin $margin
+    set padded 0
+    foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+        set name [get_full_name $pin]
+        for {set step 0} {$step < 6 && [get_property [get_pins $name] slack_min] < $margin} {incr step} {
+            set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+            lappend touched $net
+            insert_buffer -buffer_cell $::port_buffer_cell -load_pins [list $name] \
+                -buffer_name scan_hold -net_name scan_hold_net
+            incr padded
+        }
+    }
+    puts "eco: $padded buffers on scan input paths for hold in shift"
     flow_propagated_constraints
 }
 
