@@ -33,7 +33,8 @@ The design is built in ASAP7. The main figures are listed below.
                                    hits per bank and eight per event)
    Event to last hit               14 core cycles (limit 16)
    Banks                           8, each with five SRAM macros
-   Planned cells                   about 23,000 per bank, 13,000 at the top
+   Placed cells                    about 23,000 per bank, 32,000 at the top,
+                                   216,000 in all (section 7.3)
    Bank outline                    126.63 um square, 51.9% utilization
    Top outline                     2:1, 560.5 um x 280.3 um
    Routing layers                  banks M1 to M5, top M6 and M7, power M8 M9
@@ -177,7 +178,8 @@ ceil(n/4) entries of four IDs, up to three entries a cycle, and marks the
 event's last entry. An event with no hits writes one empty end entry. Each
 list word after the first stalls the bank for one cycle.
 
-The hit FIFO holds ``HIT_FIFO_DEPTH`` entries (16 planned, 8 to 32 allowed).
+The hit FIFO holds ``HIT_FIFO_DEPTH`` entries, 32 in this design (16 were
+planned and 8 to 32 allowed; the choice is recorded with the first runs).
 The depth sets the hit bursts that the bank absorbs, not the sustained rate.
 Its output register sends an entry only while its count of merge-buffer
 credits is above zero.
@@ -411,6 +413,18 @@ event input register and the tag FIFO, the east band the hit output register
 and the credit counter. The spine holds the merge buffers, the merge and the
 register bus. Register and scan pins sit on the south edge near the middle
 channel.
+
+7.3 Cell counts
+---------------
+
+The plan estimated about 23,000 cells per bank and 13,000 at the top, about
+197,000 in all. With ``HIT_FIFO_DEPTH`` at 32, the routed bank holds about
+23,000 placed cells (18,600 from synthesis, the rest scan, hold, clock and
+repair cells), so the bank matches its estimate. The top synthesizes to
+about 11,700 cells and places about 32,000: its 560 um of west-to-east reach
+and the spine add repeaters on the long wires, hold cells on the paths from
+the banks, and the clock balance adds about 650 buffers. All levels then hold
+about 216,000 placed cells. The figures of each run are in the run records.
 
 8 Power
 =======

@@ -82,6 +82,15 @@ if {[info exists ::eco_shift_sdc]} {
     flow_propagated_constraints
 }
 
+# Slew on nets that the flow holds constant, on the routed wires. The scan
+# enable's tree from legalization reached sign-off at up to 354 ps against
+# 320 ps once routed.
+if {[info exists ::repair_free_ports]} {
+    foreach port $::repair_free_ports { unset_case_analysis [get_ports $port] }
+    repair_design
+    flow_propagated_constraints
+}
+
 
 # Every net that lost a buffer loses its wires and is routed again, and the
 # rest keep theirs.
