@@ -62,9 +62,14 @@ SIGNOFF_JOBS ?= 4
 .PHONY: signoff $(SIGNOFF_LEVELS:%=%-signoff) signoff-table
 # The command records its main figures in runs/signoff.csv, which is
 # committed with the change that moved them.
+SIGNOFF_ECO_LEVELS = lookup_bank_eco range_indexer_eco
+.PHONY: $(SIGNOFF_ECO_LEVELS:%=%-signoff)
+
 lookup_bank-signoff: lookup_bank-gds power-sources-check
 range_indexer-signoff: range_indexer-gds lookup_bank-views power-sources-check
-$(SIGNOFF_LEVELS:%=%-signoff): %-signoff:
+lookup_bank_eco-signoff: lookup_bank_eco-gds lookup_bank_eco-views power-sources-check
+range_indexer_eco-signoff: range_indexer_eco-gds power-sources-check
+$(SIGNOFF_LEVELS:%=%-signoff) $(SIGNOFF_ECO_LEVELS:%=%-signoff): %-signoff:
 	@mkdir -p $(BUILD_DIR)/signoff
 	@echo "signoff    $*"
 	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > $(BUILD_DIR)/signoff/$*.log 2>&1; \
@@ -74,13 +79,16 @@ $(SIGNOFF_LEVELS:%=%-signoff): %-signoff:
 SIGNOFF_MEASURES = lookup_bank-figures range_indexer-figures \
                    lookup_bank-scan-flush range_indexer-scan-flush \
                    lookup_bank-clock-report range_indexer-clock-report \
-                   flat-timing
+                   flat-timing tb-xcheck eco-measures
 
+# The base revision first, then the ECO revision on the base bank's database
 signoff:
 	$(MAKE) lookup_bank-signoff
 	$(MAKE) range_indexer-signoff
+	$(MAKE) lookup_bank_eco-signoff
+	$(MAKE) range_indexer_eco-signoff
 	$(MAKE) -k $(SIGNOFF_MEASURES)
-	@for level in $(SIGNOFF_LEVELS); do \
+	@for level in $(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS); do \
 	    printf "%-14s %s\n" $$level "$$(tail -n 1 $(BUILD_DIR)/signoff/$$level.log)"; \
 	    [ "$$(cat $(BUILD_DIR)/signoff/$$level.status)" = 0 ] || failed=1; \
 	done; exit $${failed:-0}

@@ -90,28 +90,29 @@ count from the mean clock arrival at the port registers, so the top's
 insertion delay is part of the interface. The bank's Liberty views carry the
 bank's own insertion delay.
 
-The clock latency figures are listed below. Rows marked as coming are taken
-from the first sign-off run at the frozen outline.
+The clock latency figures of the signed-off layouts (runs 31 and 34) are
+listed below, from the clock report and flat timing. Arrivals are at the SS
+corner without derates, counted from the clock pin.
 
 .. table:: Clock latency and skew
 
    ============ ============= ====== ========================================= ====================
-   Clock        Level         Corner Figure                                    Run
+   Clock        Level         Corner Figure                                    Source
    ============ ============= ====== ========================================= ====================
-   ``core_clk`` top           SS     mean insertion delay at the port          coming
-                                     registers
-   ``core_clk`` top           SS     port register skew 98.7 ps (limit         17
-                                     44.5 ps)
-   ``core_clk`` top           SS     register skew 158.5 ps                    17 (clock report)
-   ``core_clk`` top and banks SS     bank registers clocked up to 90 ps ahead  17 (flat timing)
-                                     of the top's
-   ``core_clk`` bank          SS     mean insertion delay                      coming
-   ``core_clk`` bank          SS     register skew 47.2 ps                     18 (clock report)
-   ``mgmt_clk`` top           SS     mean insertion delay                      coming
+   ``core_clk`` top           SS     register arrivals 475 to 566 ps, mean     clock report
+                                     503 ps (90.8 ps of register skew)
+   ``core_clk`` top           SS     bank clock pins 314 to 388 ps             clock report
+   ``core_clk`` top           SS     port register skew 26.8 ps or less        sign-off (clocks)
+                                     (limit 44.5 ps)
+   ``core_clk`` top and banks SS     mean of all registers 583 ps, of the      flat timing
+                                     top's 545 ps, with derates
+   ``core_clk`` bank          SS     register arrivals 187 to 203 ps, mean     clock report
+                                     196 ps (16.1 ps of register skew)
+   ``mgmt_clk`` top           SS     register arrivals 119 to 132 ps           clock report
    ============ ============= ====== ========================================= ====================
 
-No requirement bounds the clock skew. The port skew is held to the sign-off
-command's limit, which the top missed in run 17.
+No requirement bounds the register skew. The port skew is held to the
+sign-off command's limit.
 
 4 Resets
 ========
@@ -172,9 +173,8 @@ The event link, hit link and register port budgets are the specification's
 limits. The hit link leaves 284 ps inside the block, so its outputs come from
 flops at the east edge through the reset gate alone, and ``hit_credit`` goes
 straight into a flop. In functional mode ``scan_enable`` and ``scan_mode`` are
-held low by case analysis. The budgets were met at sign-off in run 17,
-except on the scan outputs of the north banks (79.0 ps short at SS) and for
-hold on 89 event inputs (3.5 ps short at FF).
+held low by case analysis, which also holds both ends of every scan chain
+low. Every budget was met at sign-off in run 34.
 
 6 Power
 =======
@@ -183,8 +183,8 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V to 0.77 V over
 the corners. The top's supply pins are its M9 straps, which run north to
 south over the whole die. Its M8 straps run east to west across every bank,
 with a via stack down to every bank M5 strap of the same net that they cross.
-The M8 and M9 straps are 2 um wide at a pitch of 6 um per net in the grid of
-the frozen outline. Runs 16 and 17 had 1.6 um straps at 10 um.
+The M8 and M9 straps are 2 um wide, M8 at a pitch of 10 um per net and M9
+at 6 um per net. Runs 16 and 17 had 1.6 um straps at 10 um.
 
 The grid is fed from bumps on M9. The model of the specification (section 8)
 places the bumps of each rail 45 um apart, with the VSS array offset by half
@@ -201,14 +201,14 @@ their drops add. The shares and the figures are listed below.
    ===== ===== ============================ ===========================
    Level Share Feed points                  Drop (run)
    ===== ===== ============================ ===========================
-   bank  0.5%  the top's via stack landings 0.46%, 3.2 mV (11, 18)
+   bank  0.5%  the top's via stack landings 0.47%, 3.3 mV (31)
                 on the bank's M5 straps
-   top   1.5%  bumps 45 um apart on M9      1.63% VDD, 1.78% VSS (17)
+   top   1.5%  bumps 45 um apart on M9      0.99% (34)
    ===== ===== ============================ ===========================
 
-The power at the workload was 39.3 mW per bank, of which 37.8 mW is the
+The power at the workload was 39.5 mW per bank, of which 37.8 mW is the
 SRAM power that the requirements state (5 mW per 64x256 and 256x64, 2 mW
-per 128x64), in run 11, and 317 mW in the top's sign-off in run 17. Both
+per 128x64), in run 31, and 318 mW in the top's sign-off in run 34. Both
 figures are estimates.
 
 7 Layers
@@ -276,11 +276,9 @@ GDS, because the kit gives them as LEF alone.
 The check fails when a view is missing or empty, when a Liberty view has no
 cell of the design's name, a LEF no macro of it, a GDS no structure of it, a
 netlist has supply ports, or the manifest does not match the files. The
-bank's views passed it on the bank's layout at the frozen outline, which the
-run table does not list yet. The top's views at the frozen outline have not
-been written, since its final layout did not exist yet. The same rules,
-run on the top's earlier layout at the trial outline, wrote views that
-passed the check.
+views of both levels and both revisions, written from the layouts of runs 31
+to 35 by ``make handoff HANDOFF_LEVELS="lookup_bank range_indexer
+lookup_bank_eco range_indexer_eco"``, passed it with no fault.
 
 9 Estimates
 ===========
@@ -294,9 +292,9 @@ not a model, so the power and the IR drop are estimates too.
 
 The top is timed against the banks' Liberty views and routed against their
 abstracts. Its own sign-off figures rest on those views. The flat timing of
-both levels (``make flat-timing``, run 17) links every bank copy with its own
-parasitics and found setup 52.0 ps short on 47 endpoints that touch no top
-port, with hold met.
+both levels (``make flat-timing``, run 34) links every bank copy with its own
+parasitics. On paths that touch no top port it found setup met by 11.0 ps at
+SS and hold by 5.3 ps at FF.
 
 10 Scan
 =======
@@ -310,9 +308,9 @@ listed below.
    ========== ================================== ============ ==========================
    Top chain  Runs through                       Clock        Length
    ========== ================================== ============ ==========================
-   0 to 31    bank b chain c, as chain 4b + c    ``core_clk`` 1,656 flops (run 18)
-   32, 33     the top's core flops               ``core_clk`` not recorded
-   34         the top's management flops         ``mgmt_clk`` not recorded
+   0 to 31    bank b chain c, as chain 4b + c    ``core_clk`` 1,656 flops (run 31)
+   32, 33     the top's core flops               ``core_clk`` 2,409 and 2,410 flops (run 34)
+   34         the top's management flops         ``mgmt_clk`` 86 flops (run 34)
    ========== ================================== ============ ==========================
 
 No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
@@ -341,13 +339,18 @@ part of this delivery.
 Both revisions are handed off with the same ports, pins, outline, clocks and
 constraints. The ECO revision adds a 4-bit counter to each bank, which
 forces a waiting update into the next cycle after 16 consecutive cycles in
-which it lost its SRAM to a lookup, and stalls that bank for that cycle. Its
-worst-case update latency is given in the section ECO revision of the
-specification (Range-Predicate Indexer: Specification).
+which it lost its SRAM to a lookup, and stalls that bank for that cycle. An
+SRAM access then completes within 17 core cycles in the bank's pending
+register under any traffic (a commit's ``bus_pending`` falls by edge 18, a
+read is acknowledged by edge 19), and an event that meets forced cycles
+leaves its last hit within 16 cycles. The rules are given in the section ECO
+revision of the specification (Range-Predicate Indexer: Specification) and
+of the interface datasheet. The ECO bank adds 30 cells to the base bank's
+routed layout (run 32), and its timing differs by a few ps (setup +62.2 ps
+against +66.9 ps at SS). The top's layout is the same in both revisions.
 
 The ECO revision's views come from the same rules under the level names
 ``lookup_bank_eco`` and ``range_indexer_eco``, with
 ``make handoff HANDOFF_LEVELS="lookup_bank_eco range_indexer_eco"``. Their
 cells, macros and modules keep the names ``lookup_bank`` and
-``range_indexer``, so one revision replaces the other in the chip. They have
-not been written yet, since neither ECO layout was final.
+``range_indexer``, so one revision replaces the other in the chip.

@@ -81,11 +81,13 @@ gates and the five SRAMs. The SRAMs are left off the tree while it is built,
 since the tree builder would give them a tree of their own clocked well ahead
 of the flops, and each SRAM clock pin is then driven by its own buffer beside
 the nearest ungated leaf driver. The bank's tree is built to the tree
-builder's 30 ps bound on skew. The builder does not always meet it (47 ps of
-register skew at SS on the routed bank of run 18), and no limit of the
-requirements applies to it, because the bank's hold paths are repaired
-against the skew that is built and its setup slack is met with it at every
-corner. The bank's timing views carry the tree as a minimum and a maximum
+builder's 30 ps bound on skew, which the clock report holds the routed bank
+to at every corner. The requirements set no limit on it, and the bound is the
+builder's own, since the bank's hold paths are repaired against the skew
+that is built.
+With the SRAMs on buffers of their own, the routed bank of run 31 has 16.1 ps
+of register skew at SS; the trial bank of run 18, with the SRAMs on the
+leaves, had 47.2 ps. The bank's timing views carry the tree as a minimum and a maximum
 clock tree path from ``core_clk``.
 
 The top's tree is built in two steps. The tree builder first builds a tree

@@ -2,9 +2,9 @@
 .. index.rst  Table of flow runs
 .. ===========================================================================
 
-=================
+==================
 Range Indexer Runs
-=================
+==================
 
 1 Runs
 ======
@@ -50,6 +50,23 @@ Later runs are listed below.
    16  range_indexer M5 straps 3 um in          sign-off     -472.4  -16,924  -3.5     0        0     32,539    4,475
    17  range_indexer ECO, feed pads, fixes      sign-off     -79.0   -2,697   -3.5     0        1707  32,137    4,439
    18  lookup_bank   GDS streamed again         sign-off     +7.6    0        +4.7     0        0     22,087    4,306
+   19  lookup_bank   frozen side 126.63 um      final        +3.2    0        +5.3     0        0     n/a       n/a
+   20  range_indexer leaf balance, M8 6 um      final        n/a     n/a      n/a      0        4,095 n/a       n/a
+   21  range_indexer M8 10 um                   final        n/a     n/a      n/a      0        3,307 n/a       n/a
+   22  lookup_bank   rows inside the die        final        +13.7   0        -0.3     0        0     n/a       n/a
+   23  lookup_bank   hold margin 15 ps          sign-off     +10.1   0        +3.9     0        0     n/a       4,393
+   24  range_indexer balance on global routes   global route stopped n/a      n/a      150%     n/a   n/a       n/a
+   25  range_indexer balance at placement only  sign-off     +12.8   n/a      +3.8     0        n/a   30,921    4,398
+   26  lookup_bank   SRAM clock buffers         final        +12.3   0        +1.8     0        0     n/a       n/a
+   27  range_indexer on run 26's bank           global route stopped n/a      n/a      149%     n/a   n/a       n/a
+   28  range_indexer spine 23 um                final        -106.8  -512     +5.4     0        18    30,055    4,141
+   29  range_indexer pins 0.27 um, reset east   final        -66.3   -864     +2.6     0        0     31,392    4,248
+   30  range_indexer scan port gates            final        +13.1   0        +5.2     0        0     30,411    4,146
+   31  lookup_bank   chain ends half a period   sign-off     +66.9   0        +9.0     0        0     22,962    4,410
+   32  lookup_bank   ECO revision, 30 cells     sign-off     +62.2   0        +9.2     0        0     22,986    4,414
+   33  range_indexer on run 31's bank           sign-off     -20.6   n/a      n/a      0        n/a   31,761    4,329
+   34  range_indexer balance sizes, scan hold   sign-off     +5.2    0        +6.3     0        0     32,281    4,338
+   35  range_indexer ECO revision               sign-off     +5.2    0        +6.3     0        0     32,281    4,338
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -60,6 +77,9 @@ count, and the flow's TNS at SS. Rows 13 to 15 are the flow's figures at
 the end of detailed routing, whose markers kept them from extraction and
 sign-off; run 12's overflow is the demand in the worst gcells. Run 16's
 worst setup slack is a shift-mode reset path whose constraint was wrong;
-its worst functional path missed by 79.7 ps. Records: run 11 in
-`11_bank_signoff.rst`, runs 12 to 15 in `12_top_route.rst`, runs 16 to 18
-in `13_top_signoff.rst`.
+its worst functional path missed by 79.7 ps. Runs 19 to 35 lay both levels
+out at the frozen outlines; a "final" row gives the flow's figures, and run
+25's and 33's are partial or stopped sign-off runs, whose DRC was not run.
+Records: run 11 in `11_bank_signoff.rst`, runs 12 to 15 in
+`12_top_route.rst`, runs 16 to 18 in `13_top_signoff.rst`, runs 19 to 35 in
+`14_closure.rst`.
