@@ -15,7 +15,8 @@ $(ECO_TOP_DIR)/6_final.stamp: FORCE | $(ECO_TOP_BASE)/6_final.odb
 
 $(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/6_final.stamp
 	@mkdir -p $(ECO_TOP_DIR)/logs
-	@cp $(ECO_TOP_BASE)/6_final.def $(ECO_TOP_BASE)/6_final.v $(ECO_TOP_BASE)/6_final.spef $(ECO_TOP_DIR)/
+	@cp $(ECO_TOP_BASE)/6_final.def $(ECO_TOP_BASE)/6_final.v $(ECO_TOP_BASE)/6_final.spef \
+	    $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_DIR)/
 
 $(ECO_TOP_DIR)/6_final.gds.stamp: FORCE | $(ECO_TOP_DIR)/6_final.def $(ECO_DIR)/6_final.gds
 	@STAMP_SETTINGS='$(STREAM_EMPTY)' $(STAMP) $@ $(ECO_TOP_DIR)/6_final.def flow/common/stream.py \
