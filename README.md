@@ -44,10 +44,10 @@ path through an SRAM is an estimate, as are power and IR drop.
 |---|---|---|---|---|
 | Core clock at SS with OCV | 889 ps | bank +66.9 ps, top +5.2 ps | bank +62.2 ps, top +5.2 ps | 31, 34; 32, 35 |
 | Hold at FF | no violation | bank +9.0 ps, top +6.3 ps | bank +9.2 ps, top +6.3 ps | 31, 34; 32, 35 |
-| Flat timing, both levels | met | setup +11.0 ps, hold +5.3 ps inside | checked by `make eco-flat-timing` | flat timing |
+| Flat timing, both levels | met | setup +11.0 ps, hold +5.3 ps inside | setup +11.0 ps, hold +5.3 ps inside | flat timing of 34, 35 |
 | Management clock, scan shift | 200 MHz, 100 MHz | met in both modes at sign-off | met | 31 to 35 |
 | Setup and hold uncertainty | 27 ps, 8 ps | in every mode's constraints | same | |
-| Full scan, clock gating | both | bank 4 chains of 1,656 flops; top 35 chains, 57,897 flops; all flushed | bank chain 1 of 1,660 flops; all flushed | scan flush |
+| Full scan, clock gating | both | bank 4 chains of 1,656 flops; top 35 chains, 57,897 flops; all flushed | bank chain 1 of 1,660 flops; top 57,929 flops; all flushed | scan flush |
 | Event link budget | 355 ps in and out | met | met | 34, 35 |
 | Hit link budget | 578 ps out and credit in | met | met | 34, 35 |
 | Register port budget | 2.5 ns | met | met | 34, 35 |
@@ -102,7 +102,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the bank's flow through global placement with its
 checks, the equivalence proof of that netlist against the RTL, the floorplan
 and scan check, the top's synthesis and the early sign-off of both levels.
-A clean checkout took 12.5 minutes. Other targets:
+A clean clone with an empty HOME took 11.3 minutes and passed 8 of 8 at the
+commit tagged `v1.0`. Other targets:
 
 | Target | Result |
 |---|---|
