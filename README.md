@@ -102,8 +102,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the bank's flow through global placement with its
 checks, the equivalence proof of that netlist against the RTL, the floorplan
 and scan check, the top's synthesis and the early sign-off of both levels.
-A clean clone with an empty HOME took 11.3 minutes and passed 8 of 8 at the
-commit tagged `v1.0`. Other targets:
+A clean clone with an empty HOME took 11.3 minutes and passed 8 of 8 at
+commit c568509; the commits after it up to `v1.0` change documents only. Other targets:
 
 | Target | Result |
 |---|---|
