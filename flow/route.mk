@@ -32,6 +32,7 @@ route_env = FLOW_ROUTE_HOOKS=$(ROUTE_HOOKS)
 # fill (flow/common/eco.tcl).
 ECO_LEVELS   ?= range_indexer
 route_stages  = 5_1_grt 5_2_route 5_3_eco 6_final
+layout_stage_names = 2_1_floorplan 2_2_pdn 2_3_scan 3_1_seed 3_2_chains 3_3_place 3_4_legal 4_1_cts
 final_input   = $(BUILD_DIR)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_3_eco,5_2_route).odb
 
 # $(1) level
@@ -59,6 +60,24 @@ $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.gds.stamp
 	    --tech $(STREAM_TECH) --lef $(CELL_LEFS) $(call macro_lefs,$(1)) --gds $(CELL_GDS) $(call block_gds,$(1)) \
 	    --allow-empty '$(STREAM_EMPTY)' --blocks $($(1)_BLOCKS) --output $$@ > $(BUILD_DIR)/$(1)/logs/6_final_gds.log 2>&1 \
 	    || { tail -n 30 $(BUILD_DIR)/$(1)/logs/6_final_gds.log; exit 1; }
+
+# Placed cells by the stage and kind that added them, from each stage's DEF
+.PHONY: $(1)-cells
+$(1)-cells: $(BUILD_DIR)/$(1)/6_final.odb
+	@$(PYTHON) scripts/cell_account.py --level $(1) --synth $(BUILD_DIR)/$(1)/1_synth.v \
+	    --lef $(CELL_LEFS) $(call macro_lefs,$(1)) \
+	    --stages $$(foreach stage,$(layout_stage_names) $(filter-out $(if $(filter $(1),$(ECO_LEVELS)),,5_3_eco),$(route_stages)), \
+	        $$(stage)=$(BUILD_DIR)/$(1)/$$(stage).def) \
+	    | tee $(BUILD_DIR)/$(1)/reports/cells.txt
+
+# Hold cells of the final layout with the paths that they pad, FF alone
+# loaded so that the clock arrivals are the fast corner's
+.PHONY: $(1)-hold-paths
+$(1)-hold-paths: $(BUILD_DIR)/$(1)/6_final.odb
+	@$$(call layout_env,$(1)) FLOW_CORNERS=ff FLOW_INPUT=$(BUILD_DIR)/$(1)/6_final.odb \
+	    FLOW_OUTPUT=$(BUILD_DIR)/$(1)/reports/hold_paths.txt $(LAYOUT_RUN) flow/common/hold_paths.tcl \
+	    > $(BUILD_DIR)/$(1)/logs/hold_paths.log 2>&1 || { tail -n 20 $(BUILD_DIR)/$(1)/logs/hold_paths.log; exit 1; }
+	@tail -n 1 $(BUILD_DIR)/$(1)/reports/hold_paths.txt
 
 .PHONY: $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-route-pictures
 $(1)-grt:   $(BUILD_DIR)/$(1)/5_1_grt.odb

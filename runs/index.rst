@@ -67,6 +67,8 @@ Later runs are listed below.
    33  range_indexer on run 31's bank           sign-off     -20.6   n/a      n/a      0        n/a   31,761    4,329
    34  range_indexer balance sizes, scan hold   sign-off     +5.2    0        +6.3     0        0     32,281    4,338
    35  range_indexer ECO revision               sign-off     +5.2    0        +6.3     0        0     32,281    4,338
+   36  lookup_bank   release 1.0 rebuilt        final        +62.2   0        +10.0    0        0     22,962    4,410
+   37  range_indexer release 1.0 rebuilt        final        +11.0   0        +5.3     0        0     32,281    4,338
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -82,4 +84,5 @@ out at the frozen outlines; a "final" row gives the flow's figures, and run
 25's and 33's are partial or stopped sign-off runs, whose DRC was not run.
 Records: run 11 in `11_bank_signoff.rst`, runs 12 to 15 in
 `12_top_route.rst`, runs 16 to 18 in `13_top_signoff.rst`, runs 19 to 35 in
-`14_closure.rst`.
+`14_closure.rst`, runs 36 and 37, which account for the cells of release
+1.0, in `15_cell_account.rst`.
