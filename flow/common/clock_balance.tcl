@@ -35,9 +35,9 @@ proc clock_sink_groups {clock block_delays} {
         }
         set net [get_full_name [get_nets -of_objects $pin]]
         if {[dict exists $groups $net]} {
-            dict set groups $net [list [concat [lindex [dict get $groups $net] 0] [list $pin]] 0.0]
+            dict set groups $net [list [concat [lindex [dict get $groups $net] 0] [list $pin]] {0.0 0.0}]
         } else {
-            dict set groups $net [list [list $pin] 0.0]
+            dict set groups $net [list [list $pin] {0.0 0.0}]
         }
     }
     return $groups
@@ -69,11 +69,24 @@ proc clock_delay_point {is_block pins} {
     return [list [lmap pin $pins { get_full_name $pin }] $x $y]
 }
 
-# Mean arrival of a group's sinks at the slow corner, plus its insertion
+# Mean arrival of a group's sinks at the slow corner, plus its insertion.
+# Where the level gives ::cts_balance_fast_weight, the early arrival at the
+# fast corner, with the block's fast insertion and brought to the slow
+# corner's scale, counts in with that weight, since buffers and wires scale
+# apart between the corners and a tree balanced at SS alone spread 70 ps at
+# FF at the top.
 proc clock_group_arrival {pins offset} {
-    set total 0.0
-    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-    expr {$total / [llength $pins] + $offset}
+    set slow 0.0
+    set fast 0.0
+    foreach pin $pins {
+        set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+        set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+    }
+    set slow [expr {$slow / [llength $pins] + [lindex $offset 0]}]
+    if {![info exists ::cts_balance_fast_weight] || [llength $offset] < 2} { return $slow }
+    set fast [expr {$fast / [llength $pins] + [lindex $offset 1]}]
+    set weight $::cts_balance_fast_weight
+    expr {(1.0 - $weight) * $slow + $weight * $::cts_balance_fast_scale * $fast}
 }
 
 # The inserted buffer takes the size that brings its group closest to the
@@ -102,6 +115,16 @@ proc clock_balance {clock buffers tolerance rounds block_delays report {parasiti
     set target ""
     for {set round 0} {$round <= $rounds} {incr round} {
         estimate_parasitics -$parasitics
+        if {$round == 0 && [info exists ::cts_balance_fast_weight]} {
+            set slow 0.0
+            set fast 0.0
+            foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+                set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+                set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+            }
+            set ::cts_balance_fast_scale [expr {$slow / $fast}]
+            puts $out [format "fast corner weight %.2f, scale %.3f" $::cts_balance_fast_weight $::cts_balance_fast_scale]
+        }
         set groups [clock_sink_groups $clock $block_delays]
         set arrivals {}
         dict for {name group} $groups {
@@ -137,13 +160,14 @@ proc clock_balance {clock buffers tolerance rounds block_delays report {parasiti
 }
 
 # The level's settings from its clock.tcl, with each hardened block's
-# insertion delay from its slow-corner view
+# insertion delay from its slow-corner and fast-corner views
 proc clock_balance_level {report parasitics} {
     set block_delays {}
-    foreach lib [flow_setting FLOW_BLOCK_LIBS_SS ""] {
+    foreach lib [flow_setting FLOW_BLOCK_LIBS_SS ""] fast_lib [flow_setting FLOW_BLOCK_LIBS_FF ""] {
         set master [file rootname [file tail $lib]]
         regsub {_SS$} $master {} master
-        dict set block_delays $master [clock_block_insertion $lib $::cts_balance_pin]
+        dict set block_delays $master [list [clock_block_insertion $lib $::cts_balance_pin] \
+            [clock_block_insertion $fast_lib $::cts_balance_pin]]
     }
     set added [clock_balance $::cts_balance_clock $::cts_balance_buffers $::cts_balance_tolerance \
         $::cts_balance_rounds $block_delays $report $parasitics]

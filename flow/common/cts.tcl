@@ -113,7 +113,7 @@ flow_constraints
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold
+flow_repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -44,19 +44,10 @@ foreach name $names {
 puts "eco: $removed hold buffers taken off paths that miss setup"
 
 # Input port buffers
-# Every input that meets logic gets a buffer of its own, as the outputs got
-# one before global routing.
-set buffered 0
-foreach port [all_inputs -no_clocks] {
-    set net [get_nets -quiet -of_objects $port]
-    if {$net eq ""} continue
-    set loads [get_pins -quiet -of_objects $net -filter {direction == input}]
-    if {![llength $loads] || [llength [lmap load $loads { expr {[flow_is_buffer $load] ? [continue] : $load} }]] == 0} continue
-    lappend touched [get_full_name $net]
-    insert_buffer -buffer_cell $::port_buffer_cell -load_pins $loads -buffer_name port_buffer -net_name port_net
-    incr buffered
-}
-puts "eco: $buffered input ports given a buffer"
+# An input that repair left meeting logic again gets a buffer of its own.
+set buffered [flow_buffer_inputs $::port_buffer_cell]
+lappend touched {*}$buffered
+puts "eco: [llength $buffered] input ports given a buffer"
 
 # Shift-mode hold. The flow's constraints hold scan_mode low, so the paths
 # from the scan inputs through their gates, which only shift times, get no

@@ -19,7 +19,8 @@ flow_propagated_constraints
 # -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
-if {[flow_buffer_ports $::port_buffer_cell]} {
+set inputs [expr {[info exists ::port_buffer_inputs] && $::port_buffer_inputs ? [flow_buffer_inputs $::port_buffer_cell] : {}}]
+if {[flow_buffer_ports $::port_buffer_cell] + [llength $inputs]} {
     detailed_placement
     check_placement -verbose
 }
@@ -45,7 +46,17 @@ if {[info exists ::cts_balance_buffers] && $::grt_balance} {
 }
 repair_design
 repair_timing -setup -setup_margin $::grt_setup_margin
-repair_timing -hold  -setup_margin $::grt_setup_margin -hold_margin $::grt_hold_margin
+detailed_placement
+flow_global_route $::flow_reports/grt_setup_congestion.txt -end_incremental \
+    -congestion_report_file $::flow_reports/grt_congestion.rpt
+
+# Hold is repaired on fresh routes. Setup repair also changes clock nets,
+# and within the same incremental round their estimate still went by the
+# old routes: at the top 4,303 hold cells went onto bank outputs that met
+# hold by 79 ps once the round was routed.
+estimate_parasitics -global_routing
+global_route -start_incremental
+flow_repair_hold -setup_margin $::grt_setup_margin -hold_margin $::grt_hold_margin
 detailed_placement
 check_placement -verbose
 flow_global_route $::flow_reports/grt_congestion.txt -end_incremental \

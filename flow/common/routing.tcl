@@ -40,6 +40,25 @@ proc flow_buffer_ports {buffer_cell} {
     return $added
 }
 
+# Every input that meets logic gets a buffer of its own too, before global
+# routing, so that the repairs there time the ports with it. Added on the
+# routed wires at the ECO stage, 44 input buffers took 5 ps of setup from
+# the hit credit with no repair left to win it back.
+# It returns the nets that it changed.
+proc flow_buffer_inputs {buffer_cell} {
+    set changed {}
+    foreach port [all_inputs -no_clocks] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} continue
+        set loads [get_pins -quiet -of_objects $net -filter {direction == input}]
+        if {![llength $loads] || [llength [lmap load $loads { expr {[flow_is_buffer $load] ? [continue] : $load} }]] == 0} continue
+        lappend changed [get_full_name $net]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name port_buffer -net_name port_net
+    }
+    puts "input port buffers added: [llength $changed]"
+    return $changed
+}
+
 # -----------------------------------------------------------------------------
 # Congestion
 # -----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ if {![info exists ::scan_chain_clocks]} {
 if {![info exists ::scan_first_chain]} { set ::scan_first_chain 0 }
 # Flops that must not end a chain, such as a synchronizer's first stage.
 if {![info exists ::scan_not_last]} { set ::scan_not_last {} }
-# Order within a chain, strips or nearest
+# Order within a chain: strips, nearest or gated
 if {![info exists ::scan_order]} { set ::scan_order strips }
 
 # -----------------------------------------------------------------------------
@@ -30,7 +30,8 @@ set flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    dict lappend flops [flop_clock $inst] [list $inst $x $y]
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend flops [flop_clock $inst] [list $inst $x $y [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -68,6 +69,34 @@ proc nearest_order {members x y} {
     return $order
 }
 
+# The flops behind one clock gate share a branch of the tree, while two
+# gates' branches can reach their flops tens of ps apart, which costs hold
+# cells at every scan input where a chain crosses from one to the other. A
+# gated chain therefore takes the flops of one gate's net together, nearest
+# first, and goes on to the gate whose nearest flop lies nearest to its end.
+# At the release 1.0 top, chains in nearest order crossed between the merge
+# slots' gates at most flops, and 2,754 scan inputs took 5,084 hold cells.
+proc gated_order {members x y} {
+    set groups [dict create]
+    foreach entry $members { dict lappend groups [lindex $entry 3] $entry }
+    set order {}
+    while {[dict size $groups]} {
+        set best ""
+        set best_distance Inf
+        dict for {net group} $groups {
+            foreach entry $group {
+                set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+                if {$distance < $best_distance} { set best $net; set best_distance $distance }
+            }
+        }
+        set part [nearest_order [dict get $groups $best] $x $y]
+        lappend order {*}$part
+        dict unset groups $best
+        lassign [lindex $part end] -> x y
+    }
+    return $order
+}
+
 proc pin_location {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} { error "scan_stitch: no port $name" }
@@ -76,8 +105,8 @@ proc pin_location {name} {
 }
 
 proc chain_order {members chain} {
-    if {$::scan_order eq "nearest"} {
-        return [nearest_order $members {*}[pin_location "scan_in\[[expr {$::scan_first_chain + $chain}]\]"]]
+    if {$::scan_order in {nearest gated}} {
+        return [${::scan_order}_order $members {*}[pin_location "scan_in\[[expr {$::scan_first_chain + $chain}]\]"]]
     }
     strip_order $members
 }

@@ -92,6 +92,18 @@ if {[file extension $input] eq ".odb"} {
 
 source $::flow_platform/setRC.tcl
 set_dont_use [flow_setting FLOW_DONT_USE]
+flow_hook after_read
+
+# Hold cells
+# The RVT delay cells give two to three times the delay of a BUFx2 for 1.4
+# times its area, so hold repair may use them. The bar on small drives keeps
+# them out of every other repair.
+set ::flow_hold_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_R}]
+proc flow_repair_hold {args} {
+    if {[llength $::flow_hold_cells]} { unset_dont_use $::flow_hold_cells }
+    repair_timing -hold {*}$args
+    if {[llength $::flow_hold_cells]} { set_dont_use $::flow_hold_cells }
+}
 
 source flow/$::flow_block/setup.tcl
 

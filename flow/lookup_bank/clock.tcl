@@ -2,10 +2,6 @@
 # clock.tcl  Lookup bank clock tree settings
 # =============================================================================
 
-# The stock estimate prices clock wires at 51 ohm/um, while the tree is routed
-# on M5 at 19, which would overstate the insertion delay by half.
-set_wire_rc -clock -layer M5
-
 # LVT buffers keep the tree short without spending SLVT share.
 set ::cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::cts_root_buffer BUFx16f_ASAP7_75t_L

@@ -10,3 +10,6 @@ set ::fill_cells {}
 foreach flavour {R L SL} {
     lappend ::fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# SLVT cells go back to RVT or LVT where their outputs keep 20 ps of setup.
+set ::vt_setup_margin 20

@@ -13,9 +13,14 @@ set ::cts_balance_rounds    12
 set ::cts_balance_buffers   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
                              BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# On the global routes the spine's leaves read up to 100 ps later than the
-# placement estimate, while the bands and banks read as estimated. Evening
-# them out again there took 780 more buffers, and the spine beside the
-# middle channel then asked for 150% of its tracks, so the second pass is
-# off and repair takes the rest.
+# The spine's branches are mostly wire and the bands' and banks' mostly
+# buffers, and the two scale apart between the corners. The groups are
+# balanced on the mean of their slow and their scaled fast arrivals, so
+# that neither corner takes the whole spread.
+set ::cts_balance_fast_weight 0.5
+
+# There is no second pass on the global routes. With estimates from the
+# extraction rules the routed leaves read as placed, and in release 1.0,
+# on estimates without them, a second pass took 780 more buffers and the
+# spine beside the middle channel asked for 150% of its tracks.
 set ::grt_balance 0

@@ -2,9 +2,6 @@
 # clock.tcl  Indexer top clock tree settings
 # =============================================================================
 
-# The trunks run on M6 and M7 above the banks.
-set_wire_rc -clock -layers {M6 M7}
-
 set ::cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::cts_root_buffer BUFx16f_ASAP7_75t_L
 

@@ -6,6 +6,12 @@
 set ::route_bottom_layer M2
 set ::route_top_layer    M7
 
+# Repair on the extracted wires keeps 6 ps of hold, 1 ps above the release
+# target, since sign-off read hold within 1 ps of the flow's extraction at
+# both levels of release 1.0.
+set ::route_setup_margin 5
+set ::route_hold_margin  6
+
 # -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------

@@ -9,10 +9,6 @@
 proc flow_layers {} { set_routing_layers -signal M2-M7 -clock M4-M7 }
 if {[llength [[ord::get_db_block] getTrackGrids]]} { flow_layers }
 
-# Long top wires run on M6 and M7, so their estimate takes those layers'
-# values rather than the average over M2 to M7.
-set_wire_rc -signal -layers {M6 M7}
-
 # Scan
 # The bank's own flow frees scan_enable, but at the top its tree reaches
 # every register and would be timed at the core period, which shift never
@@ -21,7 +17,7 @@ set_wire_rc -signal -layers {M6 M7}
 set ::scan_first_chain  32
 set ::scan_chain_clocks {core_clk core_clk mgmt_clk}
 set ::scan_not_last     {*_sync.first*}
-set ::scan_order        nearest
+set ::scan_order        gated
 # The top's chains meet their scan ports through gates on scan_mode, as the
 # banks' chains do in the RTL, since a chain's ends can lie anywhere in the
 # spine and missed the ports' functional budgets by up to 56 ps.
