@@ -5,6 +5,26 @@
 namespace eval hook {}
 
 # -----------------------------------------------------------------------------
+# After reading the design
+# -----------------------------------------------------------------------------
+# The repair's noise cures buffer every net into or over a hardened block for
+# sharper edges against switching neighbours. No limit of the specification
+# asks for that, and sign-off times no crosstalk: at the top of release 1.0
+# these cures were 6,897 of the 10,908 cells that the global-route repair
+# added. Slew, capacitance and fanout limits are still repaired.
+#
+# Estimates take the extraction rules, so that placement and global routes
+# foretell the extracted wires. With the platform's layer values alone, the
+# global-route estimate of the routed 1.0 top put a spine register's clock
+# at 402.9 ps at FF where extraction gave 340.0, so hold repair padded paths
+# that met by 100 ps and the leaves were balanced on wrong arrivals. With the
+# rules the same estimate read 338.6 ps.
+proc hook::after_read {} {
+    set_signoff_parts -noise_cures 0
+    set_extraction_rules_file $::flow_platform/rcx_patterns.rules
+}
+
+# -----------------------------------------------------------------------------
 # After global placement
 # -----------------------------------------------------------------------------
 # The timing-driven placer of laypnr 0.25 gives some of the buffers that it

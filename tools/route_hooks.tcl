@@ -16,10 +16,12 @@ proc hook::after_global_route {} {
 # -----------------------------------------------------------------------------
 # After detailed routing
 # -----------------------------------------------------------------------------
-# Repair on extracted wires, routed again in place. A round that loses more
-# than it gains is taken back by the tool itself.
+# Repair on extracted wires, routed again in place, with the hold cells free.
+# A round that loses more than it gains is taken back by the tool itself.
 proc hook::after_detail_route {} {
-    repair_routed_timing -setup_margin 5 -hold_margin 5 \
+    if {[llength $::flow_hold_cells]} { unset_dont_use $::flow_hold_cells }
+    repair_routed_timing -setup_margin $::route_setup_margin -hold_margin $::route_hold_margin \
         -extract_args [list -ext_model_file $::flow_platform/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer]
+    if {[llength $::flow_hold_cells]} { set_dont_use $::flow_hold_cells }
 }
