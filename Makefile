@@ -55,8 +55,9 @@ power-sources power-sources-check: $(BUILD_DIR)/range_indexer/2_2_pdn.odb
 # -----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, the sign-off command on each and
 # the project's own measurements. The bank runs first, since the top's levels
-# check reads its verdict. A failing run does not stop the others, and the
-# table of figures is written whatever the verdicts.
+# check reads its verdict. A failing run or measure does not stop the
+# others: the verdicts of all of them are printed, and the target fails if
+# any failed, as it does while a row stands in signoff/pending.
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff $(SIGNOFF_LEVELS:%=%-signoff) signoff-table
@@ -87,10 +88,18 @@ signoff:
 	$(MAKE) range_indexer-signoff
 	$(MAKE) lookup_bank_eco-signoff
 	$(MAKE) range_indexer_eco-signoff
-	$(MAKE) -k $(SIGNOFF_MEASURES)
-	@for level in $(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS); do \
-	    printf "%-14s %s\n" $$level "$$(tail -n 1 $(BUILD_DIR)/signoff/$$level.log)"; \
+	@for measure in $(SIGNOFF_MEASURES); do \
+	    echo "measure    $$measure"; \
+	    $(MAKE) --no-print-directory $$measure > $(BUILD_DIR)/signoff/$$measure.log 2>&1; \
+	    echo $$? > $(BUILD_DIR)/signoff/$$measure.status; \
+	done
+	@echo; for level in $(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS); do \
+	    printf "%-28s %s\n" $$level "$$(tail -n 1 $(BUILD_DIR)/signoff/$$level.log)"; \
 	    [ "$$(cat $(BUILD_DIR)/signoff/$$level.status)" = 0 ] || failed=1; \
+	done; \
+	for measure in $(SIGNOFF_MEASURES); do \
+	    if [ "$$(cat $(BUILD_DIR)/signoff/$$measure.status)" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	    printf "%-28s %s, see $(BUILD_DIR)/signoff/%s.log\n" $$measure $$verdict $$measure; \
 	done; exit $${failed:-0}
 
 # -----------------------------------------------------------------------------
