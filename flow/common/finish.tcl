@@ -16,7 +16,10 @@ flow_propagated_constraints
 # wires each SLVT cell whose output keeps the level's setup margin with the
 # RVT cell, else the LVT one, takes it. The flavours share footprints and
 # pins, so no wire changes, and a slower cell only adds hold slack. Cells of
-# the clock network keep their flavour, since their delay is the tree's.
+# the clock network keep their flavour, since their delay is the tree's, and
+# so do cells on no timed path, such as the scan enable's tree under case
+# analysis, whose slew the swap cannot see: swapped, ten of its flop pins
+# reached 325.5 ps at sign-off against the 320 ps limit.
 if {[info exists ::vt_setup_margin]} {
     set vt_spef [file rootname [flow_setting FLOW_OUTPUT]]_vt.spef
     extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
@@ -42,7 +45,7 @@ if {[info exists ::vt_setup_margin]} {
             replace_cell $cell $other
             set worst Inf
             foreach pin $pins { set worst [expr {min($worst, [get_property $pin slack_max])}] }
-            if {$worst >= $::vt_setup_margin} {
+            if {$worst >= $::vt_setup_margin && $worst < 1e30} {
                 dict incr swapped $flavour
                 set done 1
                 break
