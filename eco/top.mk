@@ -34,6 +34,30 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final.gds.stamp
 range_indexer_eco-gds: $(ECO_TOP_DIR)/6_final.gds lookup_bank_eco-views
 
 # -----------------------------------------------------------------------------
+# Unchanged top
+# -----------------------------------------------------------------------------
+# The sign-off command compares a frozen layout only with a start that
+# differs from it, and refuses the base top's final DEF, which the ECO top
+# copies. Its [frozen] table therefore compares the netlists, and the layout
+# itself is compared here byte for byte: DEF, netlist and parasitics.
+# eco-top-unchanged-bad must fail, on a copy with one cell moved.
+eco_top_compare = for file in 6_final.def 6_final.v 6_final.spef; do \
+	    cmp -s $(1)/$$file $(ECO_TOP_BASE)/$$file \
+	        || { echo "ECO TOP FAIL: $(1)/$$file differs from $(ECO_TOP_BASE)/$$file"; exit 1; }; \
+	done; echo "ECO TOP UNCHANGED PASS: DEF, netlist and parasitics equal the base top's"
+
+.PHONY: eco-top-unchanged eco-top-unchanged-bad
+eco-top-unchanged: range_indexer_eco-gds
+	@$(call eco_top_compare,$(ECO_TOP_DIR))
+
+eco-top-unchanged-bad: range_indexer_eco-gds
+	@mkdir -p $(ECO_TOP_DIR)/bad
+	@cp $(ECO_TOP_DIR)/6_final.v $(ECO_TOP_DIR)/6_final.spef $(ECO_TOP_DIR)/bad/
+	@awk '!done && /^    - .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1 } { print }' \
+	    $(ECO_TOP_DIR)/6_final.def > $(ECO_TOP_DIR)/bad/6_final.def
+	@$(call eco_top_compare,$(ECO_TOP_DIR)/bad)
+
+# -----------------------------------------------------------------------------
 # Measurements of the revision
 # -----------------------------------------------------------------------------
 # The base rules run again on the revision's layouts, in folders of their
@@ -52,4 +76,4 @@ eco-flat-timing: lookup_bank_eco-gds range_indexer_eco-gds
 eco-xcheck:
 	$(MAKE) --no-print-directory eco-tb ECO_TB_RUNS=xcheck
 
-eco-measures: eco-changes lookup_bank_eco-equiv eco-scan-flush eco-flat-timing eco-xcheck
+eco-measures: eco-changes lookup_bank_eco-equiv eco-top-unchanged eco-scan-flush eco-flat-timing eco-xcheck
