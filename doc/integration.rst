@@ -90,8 +90,8 @@ count from the mean clock arrival at the port registers, so the top's
 insertion delay is part of the interface. The bank's Liberty views carry the
 bank's own insertion delay.
 
-The clock latency figures of the signed-off layouts (runs 31 and 34) are
-listed below, from the clock report and flat timing. Arrivals are at the SS
+The clock latency figures of the signed-off layouts of release 1.1 (runs 51
+and 52) are listed below, from the clock report and flat timing. Arrivals are at the SS
 corner without derates, counted from the clock pin.
 
 .. table:: Clock latency and skew
@@ -99,16 +99,18 @@ corner without derates, counted from the clock pin.
    ============ ============= ====== ========================================= ====================
    Clock        Level         Corner Figure                                    Source
    ============ ============= ====== ========================================= ====================
-   ``core_clk`` top           SS     register arrivals 475 to 566 ps, mean     clock report
-                                     503 ps (90.8 ps of register skew)
-   ``core_clk`` top           SS     bank clock pins 314 to 388 ps             clock report
+   ``core_clk`` top           SS     register arrivals 465 to 518 ps, mean     clock report
+                                     489 ps (52.6 ps of register skew)
+   ``core_clk`` top           SS     bank clock pins 274 to 296 ps             clock report
    ``core_clk`` top           SS     port register skew 26.8 ps or less        sign-off (clocks)
                                      (limit 44.5 ps)
-   ``core_clk`` top and banks SS     mean of all registers 583 ps, of the      flat timing
-                                     top's 545 ps, with derates
-   ``core_clk`` bank          SS     register arrivals 187 to 203 ps, mean     clock report
-                                     196 ps (16.1 ps of register skew)
-   ``mgmt_clk`` top           SS     register arrivals 119 to 132 ps           clock report
+   ``core_clk`` top and banks SS     mean of all registers 533 ps, of the      flat timing
+                                     top's 531 ps, with derates
+   ``core_clk`` top and banks FF     mean of all registers 328 ps, of the      flat timing
+                                     top's 334 ps, with derates
+   ``core_clk`` bank          SS     register arrivals 192 to 208 ps, mean     clock report
+                                     202 ps (16.4 ps of register skew)
+   ``mgmt_clk`` top           SS     register arrivals 117 to 133 ps           clock report
    ============ ============= ====== ========================================= ====================
 
 No requirement bounds the register skew. The port skew is held to the
@@ -174,7 +176,7 @@ limits. The hit link leaves 284 ps inside the block, so its outputs come from
 flops at the east edge through the reset gate alone, and ``hit_credit`` goes
 straight into a flop. In functional mode ``scan_enable`` and ``scan_mode`` are
 held low by case analysis, which also holds both ends of every scan chain
-low. Every budget was met at sign-off in run 34.
+low. Every budget was met at sign-off in runs 52 and 54.
 
 6 Power
 =======
@@ -201,14 +203,14 @@ their drops add. The shares and the figures are listed below.
    ===== ===== ============================ ===========================
    Level Share Feed points                  Drop (run)
    ===== ===== ============================ ===========================
-   bank  0.5%  the top's via stack landings 0.47%, 3.3 mV (31)
+   bank  0.5%  the top's via stack landings 0.47%, 3.3 mV (51)
                 on the bank's M5 straps
-   top   1.5%  bumps 45 um apart on M9      0.99% (34)
+   top   1.5%  bumps 45 um apart on M9      0.98% (52)
    ===== ===== ============================ ===========================
 
-The power at the workload was 39.5 mW per bank, of which 37.8 mW is the
+The power at the workload was 39.3 mW per bank, of which 37.8 mW is the
 SRAM power that the requirements state (5 mW per 64x256 and 256x64, 2 mW
-per 128x64), in run 31, and 318 mW in the top's sign-off in run 34. Both
+per 128x64), in run 51, and 316.6 mW in the top's sign-off in run 52. Both
 figures are estimates.
 
 7 Layers
@@ -276,8 +278,8 @@ GDS, because the kit gives them as LEF alone.
 The check fails when a view is missing or empty, when a Liberty view has no
 cell of the design's name, a LEF no macro of it, a GDS no structure of it, a
 netlist has supply ports, or the manifest does not match the files. The
-views of both levels and both revisions, written from the layouts of runs 31
-to 35 by ``make handoff HANDOFF_LEVELS="lookup_bank range_indexer
+views of both levels and both revisions, written from the layouts of runs 51
+to 54 by ``make handoff HANDOFF_LEVELS="lookup_bank range_indexer
 lookup_bank_eco range_indexer_eco"``, passed it with no fault.
 
 9 Estimates
@@ -292,9 +294,9 @@ not a model, so the power and the IR drop are estimates too.
 
 The top is timed against the banks' Liberty views and routed against their
 abstracts. Its own sign-off figures rest on those views. The flat timing of
-both levels (``make flat-timing``, run 34) links every bank copy with its own
-parasitics. On paths that touch no top port it found setup met by 11.0 ps at
-SS and hold by 5.3 ps at FF.
+both levels (``make flat-timing``, run 52) links every bank copy with its own
+parasitics. On paths that touch no top port it found setup met by 19.8 ps at
+SS and hold by 8.4 ps at FF.
 
 10 Scan
 =======
@@ -308,9 +310,9 @@ listed below.
    ========== ================================== ============ ==========================
    Top chain  Runs through                       Clock        Length
    ========== ================================== ============ ==========================
-   0 to 31    bank b chain c, as chain 4b + c    ``core_clk`` 1,656 flops (run 31)
-   32, 33     the top's core flops               ``core_clk`` 2,409 and 2,410 flops (run 34)
-   34         the top's management flops         ``mgmt_clk`` 86 flops (run 34)
+   0 to 31    bank b chain c, as chain 4b + c    ``core_clk`` 1,656 flops (run 51)
+   32, 33     the top's core flops               ``core_clk`` 2,409 and 2,410 flops (run 52)
+   34         the top's management flops         ``mgmt_clk`` 86 flops (run 52)
    ========== ================================== ============ ==========================
 
 No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
@@ -330,7 +332,10 @@ test ports are listed below.
 
 Both clocks run at 100 MHz in shift. ``make LEVEL-scan-flush`` shifts a
 pattern through every chain of a level's final netlist, and did so for both
-levels on the layouts of runs 17 and 18. Capture and test patterns are not
+levels of both revisions on the layouts of release 1.1 (runs 51 to 54).
+Bank chain c runs from ``scan_in[c]`` to ``scan_out[c]`` of the bank, and
+the ECO revision's four counter flops join bank chain 1, which then holds
+1,660 flops. Capture and test patterns are not
 part of this delivery.
 
 11 Base and ECO revisions
@@ -346,8 +351,8 @@ read is acknowledged by edge 19), and an event that meets forced cycles
 leaves its last hit within 16 cycles. The rules are given in the section ECO
 revision of the specification (Range-Predicate Indexer: Specification) and
 of the interface datasheet. The ECO bank adds 30 cells to the base bank's
-routed layout (run 32), and its timing differs by a few ps (setup +62.2 ps
-against +66.9 ps at SS). The top's layout is the same in both revisions.
+routed layout (run 53), and its timing differs by a few ps (hold +6.7 ps
+against +6.9 ps at FF, setup +30.5 ps at SS in both). The top's layout is the same in both revisions.
 
 The ECO revision's views come from the same rules under the level names
 ``lookup_bank_eco`` and ``range_indexer_eco``, with

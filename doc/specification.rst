@@ -33,9 +33,9 @@ The design is built in ASAP7. The main figures are listed below.
                                    hits per bank and eight per event)
    Event to last hit               14 core cycles (limit 16)
    Banks                           8, each with five SRAM macros
-   Placed cells                    about 23,000 per bank, 32,000 at the top,
-                                   216,000 in all (section 7.3)
-   Bank outline                    126.63 um square, 51.9% utilization
+   Placed cells                    about 21,700 per bank, 20,200 at the top,
+                                   194,000 in all (section 7.3)
+   Bank outline                    126.63 um square, 51.6% utilization
    Top outline                     2:1, 560.5 um x 280.3 um
    Routing layers                  banks M1 to M5, top M6 and M7, power M8 M9
    =============================== ===========================================
@@ -99,20 +99,28 @@ flops that share a leaf net, and each bank clock pin, and puts delay in
 front of every group that the tree reaches more than 8 ps ahead of the latest
 group, until none is. A bank pin is counted at its arrival plus the bank's
 insertion delay D, the middle of the minimum and maximum clock tree paths in
-the bank's slow-corner view, so that the bank's flops and the top's are
-clocked together. With L the latest arrival at the top's flops, each bank
-pin is aimed at
+the bank's timing view, so that the bank's flops and the top's are clocked
+together. With L the latest arrival at the top's flops, each bank pin is
+aimed at
 
    T = L - D
 
 The delay goes in front of a group's own leaf driver, so that the leaf net
-stays as the builder laid it. The figures of the routed top, the target
-latencies and the measured arrivals are given in the run records (clock
-report and flat timing). On the global routes the spine's leaves, which run
-through the most crowded part of the die, read later than the placement
-estimate by which the pass balances them, so the top's register skew after
-routing is larger than at placement. Port registers, in the west and east
-bands, stay within the port skew limit of 44.5 ps.
+stays as the builder laid it. The spine's branches are mostly wire and the
+bands' and banks' mostly buffers, and wire delay changes less between the
+corners than buffer delay does, so a tree balanced at SS alone spread by
+70 ps at FF. Each group is therefore balanced on
+
+   A = (A_SS + k A_FF) / 2
+
+where A_SS is its late arrival at SS, A_FF its early arrival at FF (with D
+taken from the bank's SS and FF views) and k the ratio of the mean SS to
+the mean FF arrival over all flops. Every stage estimates its wires from
+the extraction rules, so the routed tree keeps the arrivals that it was
+balanced on. The figures of the routed top, the target latencies and the
+measured arrivals are given in the run records (clock report and flat
+timing). Port registers, in the west and east bands, stay within the port
+skew limit of 44.5 ps.
 
 3 Bank
 ======
@@ -350,8 +358,8 @@ register shifts in ``shift`` mode.
 7.1 Bank
 --------
 
-Utilization is standard cells (taps included, fill and decap excluded) plus
-macros over the core area. The bank is square at 52% utilization, and its
+Utilization is standard cells (taps, fill and decap excluded) plus macros
+over the die area. The bank is square at 52% utilization, and its
 side follows from the final standard-cell area A:
 
    B = sqrt((4,024 um2 + A) / 0.52)
@@ -394,6 +402,16 @@ second-level tables, the compactor, the hit FIFO and the register-bus logic
 sit in the north part. Placement density within 10 um of each SRAM's enable
 and address pins is kept low, so that the ECO can place there.
 
+Global placement aims at a density of 0.60. The logic is drawn to the pins
+on the north edge and to the SRAMs' pins, and the placer stops spreading
+once no area is above the target, so the logic stands in two groups over the
+channels and the north-west and north-east corners stay empty. A target of
+0.45, near the mean density of the free rows, spread the logic into the
+corners but lengthened the global routes from 290,000 to 342,000 um, and the
+bank then needed 4,314 um2 of cells against 4,252 um2, 2,051 hold cells
+against 1,310 and more SLVT cells, with 14.7 ps of setup slack on the routed
+wires against 57.2 ps. The target stays at 0.60.
+
 7.2 Top
 -------
 
@@ -421,12 +439,14 @@ channel.
 
 The plan estimated about 23,000 cells per bank and 13,000 at the top, about
 197,000 in all. With ``HIT_FIFO_DEPTH`` at 32, the routed bank holds about
-23,000 placed cells (18,600 from synthesis, the rest scan, hold, clock and
-repair cells), so the bank matches its estimate. The top synthesizes to
-about 11,700 cells and places about 32,000: its 560 um of west-to-east reach
-and the spine add repeaters on the long wires, hold cells on the paths from
-the banks, and the clock balance adds about 650 buffers. All levels then hold
-about 216,000 placed cells. The figures of each run are in the run records.
+21,700 placed cells, 18,100 of them from synthesis and the rest repeaters,
+hold, clock and tie cells. The top synthesizes to about 11,500 cells and
+places about 20,200: repeaters on the long wires of its 560 um reach (about
+5,000), clock tree and balance cells (about 1,500) and hold cells (about
+2,000). All levels then hold about 194,000 placed cells. In release 1.0 the
+top placed 32,281 cells, of which 6,897 were noise buffers of the router's
+repair and 8,643 hold cells placed on estimates that did not foretell the
+routed wires. The figures of each run are in the run records.
 
 8 Power
 =======
@@ -512,6 +532,56 @@ OCV on cells and nets. The SRAMs have a typical view only and are derated
 ``hit_`` outputs come from flops at the east edge through the reset gate
 alone, and ``hit_credit`` goes straight into a flop. SLVT is at most 32% of
 the cells at each level.
+
+9.1 Repair margins
+------------------
+
+Placement and global routes are estimated from the same extraction rules as
+the routed wires. The global-route estimate of a spine register's clock then
+reads within 2 ps of extraction, where the layer values alone read 63 ps
+late at FF. The margins that the flow asks of its repairs follow from the
+remaining differences, measured on both levels of release 1.0:
+
+- The routed wires read hold within 5 ps of the global-route estimate.
+- Sign-off reads hold within 1 ps of the flow's extraction.
+- Sign-off reads setup up to 23 ps slower than the flow's extraction on the
+  top's longest paths (bank 7 to the west band), and up to 6 ps on others.
+
+Hold is therefore repaired to 8 ps on the global routes and to 6 ps on the
+routed wires, 1 ps above the release target of 5 ps. Setup is repaired to
+10 ps on the global routes and 5 ps on the routed wires. The scan inputs of
+adjacent flops meet hold by 10 to 14 ps unpadded, so they need no cell at
+these margins. A chain that crosses from one clock gate's flops to another's
+can meet a branch that is tens of ps later, so the top's chains take the
+flops of one gate together and cross between gates once for each gate.
+
+9.2 Long wires
+--------------
+
+A repeated wire is fastest with segments of
+
+   L = sqrt(2 (t_b + R_b C_b) / (r c))
+
+where t_b is the buffer's own delay, R_b its output resistance, C_b its input
+capacitance, and r and c the wire's resistance and capacitance per um. For
+BUFx4 (RVT) at SS, t_b = 28.9 ps, R_b = 1.61 kohm and C_b = 0.51 fF. With
+r = 11.9 ohm/um and c = 0.176 fF/um on M6, L is 169 um, and with 12.5 ohm/um
+and 0.147 fF/um on M7 it is 180 um. A segment then costs about 110 ps, so the
+500 um from the west band to banks 3 and 7 takes about 330 ps of the cycle.
+The wires between a bank and the merge, 100 to 200 um, need one repeater at
+most for their length. The repeaters that placement adds to them are set by
+their loads (each entry bit reaches every slot of its merge buffer) and by
+timing, about five to a net, so a spacing of L alone would not remove them.
+
+9.3 Threshold flavours
+----------------------
+
+Repair takes SLVT cells where a path is short at the time. After routing,
+each SLVT cell outside the clock network goes back to RVT, or else to LVT,
+where every pin of the cell keeps the level's setup margin on the routed
+wires: 20 ps in the bank and 30 ps at the top, whose margin covers the 23 ps
+by which sign-off reads its longest paths slower. The flavours share their
+footprints, so no wire changes.
 
 10 ECO provision
 ================

@@ -69,6 +69,23 @@ Later runs are listed below.
    35  range_indexer ECO revision               sign-off     +5.2    0        +6.3     0        0     32,281    4,338
    36  lookup_bank   release 1.0 rebuilt        final        +62.2   0        +10.0    0        0     22,962    4,410
    37  range_indexer release 1.0 rebuilt        final        +11.0   0        +5.3     0        0     32,281    4,338
+   38  range_indexer noise cures off            global route -3.3    n/a      n/a      0        n/a   25,924    3,884
+   39  range_indexer estimates from the rules   global route +12.2   n/a      n/a      0        n/a   25,098    3,704
+   40  lookup_bank   rules, delay cells, 8 ps   final        +57.2   0        +7.6     0        0     21,664    4,252
+   41  range_indexer rules, delay cells, 8 ps   final        -3.8    n/a      +2.6     0        0     23,823    3,467
+   42  range_indexer hold on fresh routes       final        +2.2    n/a      +6.1     0        0     20,090    3,340
+   43  lookup_bank   density 0.45               final        +14.7   0        +12.0    0        0     n/a       4,314
+   44  range_indexer swap judged at data pins   final        +5.2    0        +6.1     0        0     n/a       n/a
+   45  range_indexer clock rule 2W2S            final        +7.5    0        +9.6     0        0     20,610    3,377
+   46  range_indexer input buffers, hold 6 ps   partial      -6.9    n/a      +6.7     0        n/a   19,990    3,335
+   47  lookup_bank   sign-off of run 40         sign-off     +30.5   0        +6.9     0        0     21,664    4,252
+   48  range_indexer two-corner balance         final        +15.1   0        +10.0    0        0     20,195    3,310
+   49  range_indexer swap keeps 30 ps           partial      +17.0   n/a      +9.6     0        n/a   20,195    3,310
+   50  range_indexer untimed cells keep flavour partial      +17.0   n/a      +9.6     0        n/a   20,195    3,310
+   51  lookup_bank   release 1.1                sign-off     +30.5   0        +6.9     0        0     21,664    4,252
+   52  range_indexer release 1.1                sign-off     +17.0   0        +9.6     0        0     20,195    3,310
+   53  lookup_bank   release 1.1, ECO revision  sign-off     +30.5   0        +6.7     0        0     21,688    4,256
+   54  range_indexer release 1.1, ECO revision  sign-off     +17.0   0        +9.6     0        0     20,195    3,310
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -85,4 +102,6 @@ out at the frozen outlines; a "final" row gives the flow's figures, and run
 Records: run 11 in `11_bank_signoff.rst`, runs 12 to 15 in
 `12_top_route.rst`, runs 16 to 18 in `13_top_signoff.rst`, runs 19 to 35 in
 `14_closure.rst`, runs 36 and 37, which account for the cells of release
-1.0, in `15_cell_account.rst`.
+1.0, in `15_cell_account.rst`, and runs 38 to 54 of release 1.1 in
+`16_release_1_1.rst`. A "partial" row gives the sign-off command's slack
+from ``--only slack,electrical,clocks`` and the flow's hold at FF.
