@@ -44,6 +44,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+set ::core_period_ps [setting SYNTH_CORE_PERIOD]
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
 # -----------------------------------------------------------------------------
