@@ -2,7 +2,21 @@
 # Makefile  Build, test, layout and sign-off of the range indexer
 # =============================================================================
 
-BUILD_DIR ?= build
+# -----------------------------------------------------------------------------
+# Speed grades
+# -----------------------------------------------------------------------------
+# Each grade is the same design at its own core period, in ps. The 1.125 GHz
+# grade builds in build/ and signs off with signoff/LEVEL.toml, every other
+# grade in build/grade_NAME/ with signoff/LEVEL_NAME.toml.
+GRADE        ?= 1125
+GRADE_PERIODS = 1125:889 1250:800
+CORE_PERIOD_PS := $(patsubst $(GRADE):%,%,$(filter $(GRADE):%,$(GRADE_PERIODS)))
+ifeq ($(CORE_PERIOD_PS),)
+$(error no speed grade $(GRADE); the grades are $(GRADE_PERIODS))
+endif
+BUILD_ROOT   ?= build
+GRADE_SUFFIX  = $(if $(filter 1125,$(GRADE)),,_$(GRADE))
+BUILD_DIR    ?= $(if $(GRADE_SUFFIX),$(BUILD_ROOT)/grade_$(GRADE),$(BUILD_ROOT))
 SIGNOFF   ?= signoff
 PYTHON    ?= python3
 JOBS      ?= 8
@@ -30,7 +44,7 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: $(SIGNOFF_LEVELS:%=%-function) $(SIGNOFF_LEVELS:%=%-early)
 $(SIGNOFF_LEVELS:%=%-function): %-function:
-	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) \
+	$(SIGNOFF) run signoff/$*$(GRADE_SUFFIX).toml --only $(FUNCTION_CHECKS) -j $(JOBS) \
 	    --out $(BUILD_DIR)/signoff/$*.function
 
 # -----------------------------------------------------------------------------
@@ -38,7 +52,7 @@ $(SIGNOFF_LEVELS:%=%-function): %-function:
 # -----------------------------------------------------------------------------
 # The top's grid stage writes the bumps' feed points and the landings of its
 # via stacks on the bank. The sign-off configurations hold copies of them.
-FEED_POINTS = lookup_bank:bank_sources range_indexer:feed_points \
+FEED_POINTS = parts/lookup_bank:bank_sources parts/range_indexer:feed_points \
               lookup_bank_eco:bank_sources range_indexer_eco:feed_points
 feed_point_source = "the top's power grid stage"
 
@@ -73,7 +87,7 @@ range_indexer_eco-signoff: range_indexer_eco-gds power-sources-check
 $(SIGNOFF_LEVELS:%=%-signoff) $(SIGNOFF_ECO_LEVELS:%=%-signoff): %-signoff:
 	@mkdir -p $(BUILD_DIR)/signoff
 	@echo "signoff    $*"
-	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > $(BUILD_DIR)/signoff/$*.log 2>&1; \
+	@$(SIGNOFF) run signoff/$*$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --record > $(BUILD_DIR)/signoff/$*.log 2>&1; \
 	    echo $$? > $(BUILD_DIR)/signoff/$*.status; tail -n 1 $(BUILD_DIR)/signoff/$*.log
 
 # The project's own measurements of what the command does not judge

@@ -5,7 +5,9 @@
 # -----------------------------------------------------------------------------
 # Core clock
 # -----------------------------------------------------------------------------
-create_clock -name core_clk -period 889 [get_ports core_clk]
+# The period is the speed grade's, and the budgets below follow from it.
+source constraints/core_period.sdc
+create_clock -name core_clk -period $::core_period_ps [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
@@ -36,32 +38,33 @@ set_load 5 [all_outputs]
 # Port budgets
 # -----------------------------------------------------------------------------
 # Each port meets a flop inside the bank with buffers alone between, and the
-# top spends a cycle on the wire, so 578 ps (65%) of the period lies outside.
+# top spends a cycle on the wire, so 65% of the period lies outside (578 ps
+# at 889 ps, 520 ps at 800 ps).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Reset and event link
 set lookup_in  [get_ports {core_rst_n lookup_valid lookup_present lookup_key[*]}]
 set lookup_out [get_ports lookup_credit]
-set_input_delay  {*}$core -max 578 $lookup_in
+set_input_delay  {*}$core -max $::core_link_budget_ps $lookup_in
 set_input_delay  {*}$core -min 0   $lookup_in
-set_output_delay {*}$core -max 578 $lookup_out
+set_output_delay {*}$core -max $::core_link_budget_ps $lookup_out
 set_output_delay {*}$core -min 0   $lookup_out
 
 # Hit entries
 set entry_in  [get_ports entry_credit]
 set entry_out [get_ports {entry_valid entry_last entry_count[*] entry_id[*]}]
-set_input_delay  {*}$core -max 578 $entry_in
+set_input_delay  {*}$core -max $::core_link_budget_ps $entry_in
 set_input_delay  {*}$core -min 0   $entry_in
-set_output_delay {*}$core -max 578 $entry_out
+set_output_delay {*}$core -max $::core_link_budget_ps $entry_out
 set_output_delay {*}$core -min 0   $entry_out
 
 # Register bus
 set bus_in  [get_ports {bus_req bus_write bus_addr[*] bus_wdata[*]}]
 set bus_out [get_ports {bus_ack bus_rdata[*] bus_pending bus_init}]
-set_input_delay  {*}$core -max 578 $bus_in
+set_input_delay  {*}$core -max $::core_link_budget_ps $bus_in
 set_input_delay  {*}$core -min 0   $bus_in
-set_output_delay {*}$core -max 578 $bus_out
+set_output_delay {*}$core -max $::core_link_budget_ps $bus_out
 set_output_delay {*}$core -min 0   $bus_out
 
 # Scan
@@ -70,9 +73,9 @@ set_output_delay {*}$core -min 0   $bus_out
 # period, as in shift.
 set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$core -max 445 [get_ports scan_enable]
+set_input_delay  {*}$core -max $::core_half_period_ps [get_ports scan_enable]
 set_input_delay  {*}$core -min 0   [get_ports scan_enable]
-set_input_delay  {*}$core -max 445 $scan_in
+set_input_delay  {*}$core -max $::core_half_period_ps $scan_in
 set_input_delay  {*}$core -min 0   $scan_in
-set_output_delay {*}$core -max 445 $scan_out
+set_output_delay {*}$core -max $::core_half_period_ps $scan_out
 set_output_delay {*}$core -min 0   $scan_out

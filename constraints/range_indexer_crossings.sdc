@@ -7,8 +7,8 @@
 # level has risen, two periods of the receiving clock later. Every path
 # between the clocks is therefore bounded to one core period, which keeps the
 # words ahead of their level and the synchronizer inputs free of skew.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]

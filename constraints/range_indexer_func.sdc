@@ -5,7 +5,10 @@
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-create_clock -name core_clk -period 889  [get_ports core_clk]
+# The core period is the speed grade's, and the core budgets below follow
+# from it. The management clock is the same at every grade.
+source constraints/core_period.sdc
+create_clock -name core_clk -period $::core_period_ps [get_ports core_clk]
 create_clock -name mgmt_clk -period 5000 [get_ports mgmt_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -37,15 +40,15 @@ set core [at_mean_arrival core_clk]
 set mgmt [at_mean_arrival mgmt_clk]
 
 # Event link, west
-set_input_delay  {*}$core -max 355 [get_ports {ev_valid ev_tag[*] ev_attr_valid[*] ev_attr[*]}]
+set_input_delay  {*}$core -max $::core_event_budget_ps [get_ports {ev_valid ev_tag[*] ev_attr_valid[*] ev_attr[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {ev_valid ev_tag[*] ev_attr_valid[*] ev_attr[*]}]
-set_output_delay {*}$core -max 355 [get_ports ev_ready]
+set_output_delay {*}$core -max $::core_event_budget_ps [get_ports ev_ready]
 set_output_delay {*}$core -min 0   [get_ports ev_ready]
 
 # Hit link, east
-set_output_delay {*}$core -max 578 [get_ports {hit_valid hit_last hit_tag[*] hit_count[*] hit_id[*]}]
+set_output_delay {*}$core -max $::core_link_budget_ps [get_ports {hit_valid hit_last hit_tag[*] hit_count[*] hit_id[*]}]
 set_output_delay {*}$core -min 0   [get_ports {hit_valid hit_last hit_tag[*] hit_count[*] hit_id[*]}]
-set_input_delay  {*}$core -max 578 [get_ports hit_credit]
+set_input_delay  {*}$core -max $::core_link_budget_ps [get_ports hit_credit]
 set_input_delay  {*}$core -min 0   [get_ports hit_credit]
 
 # Register port, south
@@ -55,7 +58,7 @@ set_output_delay {*}$mgmt -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$mgmt -min 0    [get_ports {reg_ack reg_rdata[*]}]
 
 # Test inputs, which case analysis holds in this mode
-set_input_delay  {*}$core -max 445 [get_ports {scan_enable scan_mode}]
+set_input_delay  {*}$core -max $::core_half_period_ps [get_ports {scan_enable scan_mode}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_enable scan_mode}]
 
 # Scan chains: 0 to 31 run through the banks and 32 and 33 through the top's
@@ -66,9 +69,9 @@ for {set chain 0} {$chain < 34} {incr chain} {
     set core_scan_in  [concat $core_scan_in  [get_ports "scan_in\[$chain\]"]]
     set core_scan_out [concat $core_scan_out [get_ports "scan_out\[$chain\]"]]
 }
-set_input_delay  {*}$core -max 445  $core_scan_in
+set_input_delay  {*}$core -max $::core_half_period_ps  $core_scan_in
 set_input_delay  {*}$core -min 0    $core_scan_in
-set_output_delay {*}$core -max 445  $core_scan_out
+set_output_delay {*}$core -max $::core_half_period_ps  $core_scan_out
 set_output_delay {*}$core -min 0    $core_scan_out
 set_input_delay  {*}$mgmt -max 2500 [get_ports {scan_in[34]}]
 set_input_delay  {*}$mgmt -min 0    [get_ports {scan_in[34]}]
@@ -81,7 +84,7 @@ set_output_delay {*}$mgmt -min 0    [get_ports {scan_out[34]}]
 # A reset asserts asynchronously, through its synchronizer's clear and on to
 # the gates of ev_ready, hit_valid and reg_ack, so its paths are bounded to one
 # period of its own clock instead of being timed to an edge.
-set_max_delay 889  -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports mgmt_rst_n]
 
 # The reset pins have no clock of their own, so no hold relation exists.

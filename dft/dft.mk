@@ -90,6 +90,7 @@ endef
 # $(1) level, $(2) stage, $(3) corner: one session, one corner loaded.
 define clock_session
 FLOW_BLOCK=$(1) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(DFT_THREADS) FLOW_CORNER=$(3) \
+FLOW_CORE_PERIOD=$(CORE_PERIOD_PS) \
 FLOW_LEFS="$(CELL_LEFS) $(call macro_lefs,$(1))" \
 FLOW_LIBS="$(CELL_LIBS_$(3)) $(call macro_libs,$(1)) $(call block_libs,$(1),$(3))" \
 FLOW_DEF=$(BUILD_DIR)/$(1)/$(2).def FLOW_SPEF="$(call clock_spef,$(1),$(2))" \

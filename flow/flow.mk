@@ -5,6 +5,7 @@
 include tools/tools.mk
 
 BUILD_DIR    ?= build
+CORE_PERIOD_PS ?= 889
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
@@ -65,7 +66,7 @@ range_indexer_SDC        = constraints/range_indexer_func.sdc
 
 macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef) $(call block_lefs,$(1))
-constraint_files = $(sort $(wildcard constraints/ocv.sdc constraints/$(1)_*.sdc))
+constraint_files = $(sort $(wildcard constraints/ocv.sdc constraints/core_period.sdc constraints/$(1)_*.sdc))
 
 # Views of the hardened blocks that a level instantiates, by corner
 VIEW_CORNERS = SS TT FF
@@ -87,6 +88,7 @@ synth_env = SYNTH_TOP=$(1) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_RTL="$(strip $($(1)_RTL))" \
 	SYNTH_BLACKBOXES="$(strip $($(1)_BLACKBOXES))" \
+	SYNTH_CORE_PERIOD=$(CORE_PERIOD_PS) \
 	SYNTH_SDC=$($(1)_SDC)
 
 # Synthesis reads the abstracts of the hardened blocks, which only size
@@ -122,6 +124,7 @@ layout_env = FLOW_BLOCK=$(1) \
 	FLOW_BLOCK_LIBS_FF="$(call block_libs,$(1),FF)" \
 	FLOW_DONT_USE="$(LAYOUT_DONT_USE)" \
 	FLOW_TAP_CELL=$(TAP_CELL) \
+	FLOW_CORE_PERIOD=$(CORE_PERIOD_PS) \
 	FLOW_SDC=$($(1)_SDC)
 
 layout_scripts = flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/$(2).tcl \

@@ -34,6 +34,7 @@ source flow/$block/clock.tcl
 # -----------------------------------------------------------------------------
 # The figures are the tree's own, so the derates and the uncertainty that
 # the functional constraints add are taken off again.
+set ::core_period_ps [clock_setting FLOW_CORE_PERIOD]
 read_sdc [clock_setting FLOW_SDC]
 set_propagated_clock [all_clocks]
 unset_timing_derate

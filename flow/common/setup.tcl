@@ -114,6 +114,7 @@ source flow/$::flow_block/setup.tcl
 # frees them again, so that the scan paths get hold repair in the same run;
 # sign-off times each mode with its own constraints.
 source flow/common/checks.tcl
+set ::core_period_ps [flow_setting FLOW_CORE_PERIOD]
 proc flow_constraints {} {
     flow_read_sdc [flow_setting FLOW_SDC]
     foreach port $::test_ports { unset_case_analysis [get_ports $port] }

@@ -169,6 +169,7 @@ if {[llength $short]} {
 # the banks' included, while the top's own sign-off counts the top's alone.
 source flow/common/checks.tcl
 set ::clock_tree_built 1
+set ::core_period_ps [flat_setting FLAT_CORE_PERIOD]
 foreach sdc $top_sdc { flow_read_sdc $sdc }
 
 # The bank's own constraints set its port budgets, clock and mode, which the
@@ -194,12 +195,14 @@ proc flat_block_sdc {file banks} {
             source {
                 set sourced [lindex $body 1]
                 if {$sourced eq [flat_setting FLAT_SDC_HELPER]} continue
+                if {$sourced eq "constraints/core_period.sdc"} continue
                 flat_block_sdc $sourced $banks
             }
             create_clock {
                 if {![regexp -- {-name\s+(\S+)} $body -> name] || ![regexp -- {-period\s+(\S+)} $body -> period]} {
-                    error "flat: $file: clock without a literal name and period: $body"
+                    error "flat: $file: clock without a name and period: $body"
                 }
+                set period [uplevel #0 [list subst $period]]
                 set clock [get_clocks -quiet $name]
                 if {$clock eq ""} { error "flat: $file: the top has no clock $name" }
                 if {abs([get_property $clock period] - $period) > 0.001} {
