@@ -90,31 +90,48 @@ $(SIGNOFF_LEVELS:%=%-signoff) $(SIGNOFF_ECO_LEVELS:%=%-signoff): %-signoff:
 	@$(SIGNOFF) run signoff/$*$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --record > $(BUILD_DIR)/signoff/$*.log 2>&1; \
 	    echo $$? > $(BUILD_DIR)/signoff/$*.status; tail -n 1 $(BUILD_DIR)/signoff/$*.log
 
-# The project's own measurements of what the command does not judge
+# The project's own measurements of what the command does not judge. The
+# ECO revision is signed off at 1.125 GHz alone.
 SIGNOFF_MEASURES = lookup_bank-figures range_indexer-figures \
                    lookup_bank-scan-flush range_indexer-scan-flush \
                    lookup_bank-clock-report range_indexer-clock-report \
-                   flat-timing tb-xcheck eco-measures
+                   flat-timing tb-xcheck handoff-check
+SIGNOFF_MEASURES_1125 = $(SIGNOFF_MEASURES) eco-measures
+SIGNOFF_MEASURES_1250 = $(SIGNOFF_MEASURES)
+SIGNOFF_HANDOFF_1125  = lookup_bank range_indexer lookup_bank_eco range_indexer_eco
+SIGNOFF_HANDOFF_1250  = lookup_bank range_indexer
 
-# The base revision first, then the ECO revision on the base bank's database
+# Configurations in the order they run, as GRADE:LEVEL. At each grade the
+# base revision goes first, and the ECO revision follows on the base bank's
+# database.
+SIGNOFF_RUNS = 1125:lookup_bank 1125:range_indexer 1125:lookup_bank_eco 1125:range_indexer_eco \
+               1250:lookup_bank 1250:range_indexer
+SIGNOFF_GRADES = 1125 1250
+
+grade_dir = $(if $(filter 1125,$(1)),$(BUILD_ROOT),$(BUILD_ROOT)/grade_$(1))
+grade_config = $(2)$(if $(filter 1125,$(1)),,_$(1))
+
 signoff:
-	$(MAKE) lookup_bank-signoff
-	$(MAKE) range_indexer-signoff
-	$(MAKE) lookup_bank_eco-signoff
-	$(MAKE) range_indexer_eco-signoff
-	@for measure in $(SIGNOFF_MEASURES); do \
-	    echo "measure    $$measure"; \
-	    $(MAKE) --no-print-directory $$measure > $(BUILD_DIR)/signoff/$$measure.log 2>&1; \
-	    echo $$? > $(BUILD_DIR)/signoff/$$measure.status; \
+	@for run in $(SIGNOFF_RUNS); do \
+	    $(MAKE) --no-print-directory GRADE=$${run%%:*} $${run#*:}-signoff || exit 1; \
 	done
-	@echo; for level in $(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS); do \
-	    printf "%-28s %s\n" $$level "$$(tail -n 1 $(BUILD_DIR)/signoff/$$level.log)"; \
-	    [ "$$(cat $(BUILD_DIR)/signoff/$$level.status)" = 0 ] || failed=1; \
-	done; \
-	for measure in $(SIGNOFF_MEASURES); do \
-	    if [ "$$(cat $(BUILD_DIR)/signoff/$$measure.status)" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
-	    printf "%-28s %s, see $(BUILD_DIR)/signoff/%s.log\n" $$measure $$verdict $$measure; \
-	done; exit $${failed:-0}
+	@$(foreach grade,$(SIGNOFF_GRADES), \
+	for measure in $(SIGNOFF_MEASURES_$(grade)); do \
+	    echo "measure    $(grade) $$measure"; \
+	    $(MAKE) --no-print-directory GRADE=$(grade) HANDOFF_LEVELS="$(SIGNOFF_HANDOFF_$(grade))" $$measure \
+	        > $(call grade_dir,$(grade))/signoff/$$measure.log 2>&1; \
+	    echo $$? > $(call grade_dir,$(grade))/signoff/$$measure.status; \
+	done;)
+	@echo; $(foreach run,$(SIGNOFF_RUNS), \
+	    dir=$(call grade_dir,$(firstword $(subst :, ,$(run))))/signoff; level=$(lastword $(subst :, ,$(run))); \
+	    printf "%-28s %s\n" $(call grade_config,$(firstword $(subst :, ,$(run))),$(lastword $(subst :, ,$(run)))) "$$(tail -n 1 $$dir/$$level.log)"; \
+	    [ "$$(cat $$dir/$$level.status)" = 0 ] || failed=1;) \
+	$(foreach grade,$(SIGNOFF_GRADES), \
+	for measure in $(SIGNOFF_MEASURES_$(grade)); do \
+	    dir=$(call grade_dir,$(grade))/signoff; \
+	    if [ "$$(cat $$dir/$$measure.status)" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	    printf "%-28s %s, see %s.log\n" "$(grade) $$measure" $$verdict $$dir/$$measure; \
+	done;) exit $${failed:-0}
 
 # -----------------------------------------------------------------------------
 # Continuous integration

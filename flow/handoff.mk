@@ -80,6 +80,7 @@ handoff_env = FLOW_BLOCK=$(call handoff_design,$(1)) \
 	FLOW_BLOCK_LIBS_FF="$(call handoff_block_libs,$(1),ff)" \
 	FLOW_DONT_USE="$(LAYOUT_DONT_USE)" \
 	FLOW_TAP_CELL=$(TAP_CELL) \
+	FLOW_CORE_PERIOD=$(CORE_PERIOD_PS) \
 	FLOW_INPUT=$(call handoff_layout,$(1))/6_final.odb
 
 handoff_session_inputs = $(call handoff_layout,$(1))/6_final.odb $(call handoff_layout,$(1))/6_final.spef \
