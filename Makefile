@@ -16,7 +16,11 @@ $(error no speed grade $(GRADE); the grades are $(GRADE_PERIODS))
 endif
 BUILD_ROOT   ?= build
 GRADE_SUFFIX  = $(if $(filter 1125,$(GRADE)),,_$(GRADE))
-BUILD_DIR    ?= $(if $(GRADE_SUFFIX),$(BUILD_ROOT)/grade_$(GRADE),$(BUILD_ROOT))
+ifeq ($(GRADE_SUFFIX),)
+BUILD_DIR    ?= $(BUILD_ROOT)
+else
+BUILD_DIR    := $(BUILD_ROOT)/grade_$(GRADE)
+endif
 SIGNOFF   ?= signoff
 PYTHON    ?= python3
 JOBS      ?= 8
@@ -42,10 +46,18 @@ include eco/eco.mk
 SIGNOFF_LEVELS = lookup_bank range_indexer
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: $(SIGNOFF_LEVELS:%=%-function) $(SIGNOFF_LEVELS:%=%-early)
+.PHONY: $(SIGNOFF_LEVELS:%=%-function) $(SIGNOFF_LEVELS:%=%-early) grade-lock
 $(SIGNOFF_LEVELS:%=%-function): %-function:
 	$(SIGNOFF) run signoff/$*$(GRADE_SUFFIX).toml --only $(FUNCTION_CHECKS) -j $(JOBS) \
 	    --out $(BUILD_DIR)/signoff/$*.function
+
+# The lock check of a grade's configurations, which the function runs of
+# the 1.125 GHz grade cover for the shared benches
+grade-lock:
+	@for level in $(SIGNOFF_LEVELS); do \
+	    $(SIGNOFF) run signoff/$${level}$(GRADE_SUFFIX).toml --only lock \
+	        --out $(BUILD_DIR)/signoff/$$level.lock || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Feed points

@@ -64,6 +64,15 @@ fi
     step top_early         signoff run signoff/range_indexer.toml -j 4 \
                                --early "$BUILD_DIR/range_indexer/1_synth.v" \
                                --out "$BUILD_DIR/signoff/range_indexer.early"
+    step grade_lock        make GRADE=1250 grade-lock
+    step grade_bank_place  make GRADE=1250 lookup_bank-place TOOL_THREADS=$JOBS
+    step grade_bank_early  signoff run signoff/lookup_bank_1250.toml -j 4 \
+                               --early "$BUILD_DIR/grade_1250/lookup_bank/3_3_place.def" \
+                               --out "$BUILD_DIR/signoff/lookup_bank_1250.early"
+    step grade_top_synthesis make GRADE=1250 range_indexer-synth TOOL_THREADS=$JOBS VIEW_STAGE=4_1_cts
+    step grade_top_early   signoff run signoff/range_indexer_1250.toml -j 4 \
+                               --early "$BUILD_DIR/grade_1250/range_indexer/1_synth.v" \
+                               --out "$BUILD_DIR/signoff/range_indexer_1250.early"
     echo "$passed $failed ${failures[*]:-}" > "$LOGS/layout.count"
 ) &
 layout=$!
