@@ -86,6 +86,8 @@ Later runs are listed below.
    52  range_indexer release 1.1                sign-off     +17.0   0        +9.6     0        0     20,195    3,310
    53  lookup_bank   release 1.1, ECO revision  sign-off     +30.5   0        +6.7     0        0     21,688    4,256
    54  range_indexer release 1.1, ECO revision  sign-off     +17.0   0        +9.6     0        0     20,195    3,310
+   55  lookup_bank   run 51's layout at 800 ps  timing       -69.0   -2,236.1 +5.8     n/a      n/a   21,664    4,252
+   56  range_indexer run 52's layout at 800 ps  timing       -58.9   -14,206  +10.0    n/a      n/a   20,195    3,310
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -102,6 +104,8 @@ out at the frozen outlines; a "final" row gives the flow's figures, and run
 Records: run 11 in `11_bank_signoff.rst`, runs 12 to 15 in
 `12_top_route.rst`, runs 16 to 18 in `13_top_signoff.rst`, runs 19 to 35 in
 `14_closure.rst`, runs 36 and 37, which account for the cells of release
-1.0, in `15_cell_account.rst`, and runs 38 to 54 of release 1.1 in
-`16_release_1_1.rst`. A "partial" row gives the sign-off command's slack
+1.0, in `15_cell_account.rst`, runs 38 to 54 of release 1.1 in
+`16_release_1_1.rst`, and runs 55 and 56, which time the layouts of release
+1.1 at the 1.25 GHz grade's 800 ps, in `17_grade_timing_record.rst`. A
+"timing" row gives the flow's own extraction at SS and its hold at FF. A "partial" row gives the sign-off command's slack
 from ``--only slack,electrical,clocks`` and the flow's hold at FF.
