@@ -107,7 +107,7 @@ $(SIGNOFF_LEVELS:%=%-signoff) $(SIGNOFF_ECO_LEVELS:%=%-signoff): %-signoff:
 SIGNOFF_MEASURES = lookup_bank-figures range_indexer-figures \
                    lookup_bank-scan-flush range_indexer-scan-flush \
                    lookup_bank-clock-report range_indexer-clock-report \
-                   flat-timing tb-xcheck handoff-check
+                   flat-timing tb-xcheck handoff
 SIGNOFF_MEASURES_1125 = $(SIGNOFF_MEASURES) eco-measures
 SIGNOFF_MEASURES_1250 = $(SIGNOFF_MEASURES)
 SIGNOFF_HANDOFF_1125  = lookup_bank range_indexer lookup_bank_eco range_indexer_eco

@@ -7,6 +7,7 @@
 # level has risen, two periods of the receiving clock later. Every path
 # between the clocks is therefore bounded to one core period, which keeps the
 # words ahead of their level and the synchronizer inputs free of skew.
+source constraints/core_period.sdc
 set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 

@@ -20,4 +20,5 @@ vars = { core_period_ps = "889" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lookup_bank_shift.sdc"]
+vars = { core_period_ps = "889" }
 

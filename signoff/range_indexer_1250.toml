@@ -27,4 +27,5 @@ vars = { core_period_ps = "800" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/range_indexer_shift.sdc"]
+vars = { core_period_ps = "800" }
 
