@@ -63,10 +63,73 @@ proc hook::rehome_buffers {} {
         $inst setLocation [expr {$x / [llength $ends]}] [expr {$y / [llength $ends]}]
         incr moved
     }
-    if {$moved} {
+    set gathered [hook::gather_chains]
+    if {$moved || $gathered} {
         puts "hook: $moved placement buffers taken out of a region that their loads are not in"
+        puts "hook: $gathered placement buffers gathered into the region of their chain's ends"
         estimate_parasitics -placement
     }
+}
+
+# The same placer also strings buffers of a net whose ends stand together in
+# one region far out of it: in the 1.25 GHz grade's first top (run 57) a key
+# bit ran from its flop in the west band 220 um east and back to its
+# polarity inverter beside the flop, then east again to bank 7, and missed
+# by 10 ps. A chain of placement buffers outside every region whose driver
+# and loads all lie in one region joins that region at their mean location.
+proc hook::chain_ends {inst visited_name} {
+    upvar $visited_name visited
+    set chain {}
+    set ends {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[info exists visited($current)]} continue
+        set visited($current) 1
+        lappend chain $current
+        foreach iterm [$current getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getBTerms]]} { return {} }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $current} continue
+                if {!([$iterm isOutputSignal] && [$other isInputSignal]) && !([$iterm isInputSignal] && [$other isOutputSignal])} continue
+                if {[string match rebuffer* [$neighbour getName]]} {
+                    if {[$neighbour getGroup] ne "NULL"} { return {} }
+                    lappend queue $neighbour
+                } else {
+                    lappend ends $neighbour
+                }
+            }
+        }
+    }
+    list $chain [lsort -unique $ends]
+}
+
+proc hook::gather_chains {} {
+    set gathered 0
+    array set visited {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[info exists visited($inst)] || [$inst getGroup] ne "NULL" || ![string match rebuffer* [$inst getName]]} continue
+        lassign [hook::chain_ends $inst visited] chain ends
+        if {![llength $ends]} continue
+        set groups [lsort -unique [lmap end $ends { $end getGroup }]]
+        if {[llength $groups] != 1 || $groups eq "NULL"} continue
+        set x 0
+        set y 0
+        foreach end $ends {
+            lassign [$end getLocation] end_x end_y
+            incr x $end_x
+            incr y $end_y
+        }
+        foreach member $chain {
+            $groups addInst $member
+            $member setLocation [expr {$x / [llength $ends]}] [expr {$y / [llength $ends]}]
+            incr gathered
+        }
+    }
+    return $gathered
 }
 
 # Paths within 100 ps of failing, each with its share of logic, wire and skew.
