@@ -26,6 +26,31 @@ proc flow_is_buffer {pin} {
     expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
 }
 
+# A port's buffer is placed at its pin, since the insertion places it by the
+# nets as they stand. The grade's first top (run 57) had the hit_valid buffer
+# 110 um up the east edge from its pin and its driver, which cost 50 ps. The
+# buffer joins the fence of the cell that it serves, since the legalizer
+# keeps every other cell out of a fence.
+proc flow_place_at_pin {inst port} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} { lappend groups [[$other getInst] getGroup] }
+        }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && $groups ne "NULL"} { $groups addInst $inst }
+    set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+}
+
 proc flow_buffer_ports {buffer_cell} {
     set added 0
     foreach port [all_outputs] {
@@ -34,6 +59,8 @@ proc flow_buffer_ports {buffer_cell} {
         set drivers [get_pins -quiet -of_objects $net -filter {direction == output}]
         if {[llength $drivers] != 1 || [flow_is_buffer [lindex $drivers 0]]} continue
         insert_buffer -buffer_cell $buffer_cell -load_pins $port -buffer_name port_buffer -net_name port_net
+        set driver [get_pins -of_objects [get_nets -of_objects $port] -filter {direction == output}]
+        flow_place_at_pin [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] $port
         incr added
     }
     puts "port buffers added: $added"
@@ -54,6 +81,8 @@ proc flow_buffer_inputs {buffer_cell} {
         if {![llength $loads] || [llength [lmap load $loads { expr {[flow_is_buffer $load] ? [continue] : $load} }]] == 0} continue
         lappend changed [get_full_name $net]
         insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name port_buffer -net_name port_net
+        set load [get_pins -of_objects [get_nets -of_objects $port] -filter {direction == input}]
+        flow_place_at_pin [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]] $port
     }
     puts "input port buffers added: [llength $changed]"
     return $changed
