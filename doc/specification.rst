@@ -489,7 +489,8 @@ Every bank port is registered inside the bank, with only buffers between the
 pin and the flop, so the boundary budgets split each period between the two
 levels. The longest top wires (west band to banks 3 and 7, about 500 um, and
 bank to merge point) are budgeted at one cycle each with repeaters. The top's
-port budgets are listed below. Budgets count from the mean clock arrival at
+port budgets at 1.125 GHz are listed below, and section 9.4 gives those of
+the 1.25 GHz grade. Budgets count from the mean clock arrival at
 the port registers.
 
 .. table:: Top port budgets
@@ -582,6 +583,77 @@ where every pin of the cell keeps the level's setup margin on the routed
 wires: 20 ps in the bank and 30 ps at the top, whose margin covers the 23 ps
 by which sign-off reads its longest paths slower. The flavours share their
 footprints, so no wire changes.
+
+9.4 The 1.25 GHz grade
+----------------------
+
+The 1.25 GHz grade is built from the same RTL and flow at a core period of
+800 ps at SS. The constraints take the period as a variable, so every core
+budget of section 9 follows from it by the same shares, while the setup
+uncertainty (27 ps), the OCV, the management clock and the register port's
+2.5 ns stay as they are.
+
+Each bank port keeps 65% of the period outside the bank, 520 ps, which
+leaves the bank 800 - 520 - 27 = 253 ps. An output needs a flop's
+clock-to-output (about 110 ps at SS) and a pin buffer (25 to 70 ps), and an
+input a pin buffer and a flop's setup (about 35 ps), so 73 to 118 ps of an
+output's share and 148 to 193 ps of an input's are left for the wire and the
+register's clock against the mean arrival. The hit link has the same split,
+with the ``hit_`` outputs taken from flops at the east edge through the
+reset gate alone and ``hit_credit`` into a flop. The event link keeps 40%
+outside, 320 ps, and 453 ps inside. On the routed layouts of release 1.1 at
+800 ps, the bank's ports kept 27.9 ps (run 55) and the hit link 0.4 ps
+(run 56), because the east output register is clocked 77.5 ps after the
+early arrival of the reference register.
+
+A top wire of one cycle has a flop at each end, so 800 - 27 - 110 - 35 =
+628 ps are left for repeated wire and logic, five segments of about 110 ps
+at the spacing of section 9.2. The 500 um from banks 3 and 7 to the west
+band's credit counter needs three segments of 169 um on M6, 330 ps. Counted
+from the bank's pin, its 520 ps then hold the three segments, the counter's
+logic (136 ps in run 56) and the counter's setup with 19 ps to spare. A route
+that detours to 776 um, as in run 56, needs five segments and cannot meet
+the period.
+
+The SRAMs have a typical view alone, which gives 218 ps from clock to read
+data and 50 ps of setup at the inputs. With the 10% derate the read data
+arrive 240 ps after the macro's clock, which leaves 800 - 27 - 240 - 35 =
+498 ps for the logic behind a read, such as the third-level compare. Logic
+that feeds an SRAM input from a flop has 800 - 27 - 110 - 50 = 613 ps.
+
+The repair margins of section 9.1 and the threshold swap's margins of
+section 9.3 stay in ps, since they cover differences between estimates,
+extraction and sign-off that do not scale with the period. Hold does not
+depend on the period, so its margins stay too. Note that the release 1.1
+layouts were swapped to their margins at 889 ps. Every internal path of them
+within 89 ps of the margin fails at 800 ps (63 ends in the bank and 390 at
+the top, runs 55 and 56), so the grade is laid out and swapped at its own
+period.
+
+The budgets of the grade are listed below beside those of the 1.125 GHz
+grade, in ps.
+
+.. table:: Budgets of the 1.25 GHz grade
+
+   ========================================== ========== ==========
+   Budget                                     1.125 GHz  1.25 GHz
+   ========================================== ========== ==========
+   Core period                                889        800
+   Bank port and hit link, outside (65%)      578        520
+   Bank port and hit link, inside             284        253
+   Event link, outside (40%)                  355        320
+   Event link, inside                         507        453
+   Register port                              2,500      2,500
+   Scan ends and test inputs (50%)            445        400
+   Core reset, maximum delay                  889        800
+   Flop to flop, wire and logic               717        628
+   Repeated segments of 110 ps in one cycle   6          5
+   Logic behind an SRAM read                  587        498
+   Logic into an SRAM input                   702        613
+   Setup repair, global route and routed      10, 5      10, 5
+   Hold repair, global route and routed       8, 6       8, 6
+   Swap margin, bank and top                  20, 30     20, 30
+   ========================================== ========== ==========
 
 10 ECO provision
 ================

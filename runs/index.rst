@@ -88,6 +88,12 @@ Later runs are listed below.
    54  range_indexer release 1.1, ECO revision  sign-off     +17.0   0        +9.6     0        0     20,195    3,310
    55  lookup_bank   run 51's layout at 800 ps  timing       -69.0   -2,236.1 +5.8     n/a      n/a   21,664    4,252
    56  range_indexer run 52's layout at 800 ps  timing       -58.9   -14,206  +10.0    n/a      n/a   20,195    3,310
+   57  lookup_bank   1.25 GHz, chains by gate   partial      +22.3   0        +10.8    0        n/a   20,759    4,198
+   58  range_indexer 1.25 GHz, first layout     partial      -10.3   -14.6    +7.9     0        n/a   19,603    3,233
+   59  range_indexer port buffers at their pins final        -14.1   -19.6    +7.6     0        n/a   19,603    3,233
+   60  range_indexer buffers kept in fences     partial      +7.7    0        +8.8     0        n/a   19,990    3,405
+   61  lookup_bank   1.25 GHz, strip order      final        +20.2   0        +8.9     0        n/a   21,748    4,265
+   62  range_indexer 1.125 GHz on run 60's flow partial      +20.9   0        +9.1     0        n/a   20,154    3,279
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -106,6 +112,8 @@ Records: run 11 in `11_bank_signoff.rst`, runs 12 to 15 in
 `14_closure.rst`, runs 36 and 37, which account for the cells of release
 1.0, in `15_cell_account.rst`, runs 38 to 54 of release 1.1 in
 `16_release_1_1.rst`, and runs 55 and 56, which time the layouts of release
-1.1 at the 1.25 GHz grade's 800 ps, in `17_grade_timing_record.rst`. A
+1.1 at the 1.25 GHz grade's 800 ps, in `17_grade_timing_record.rst`, and
+runs 57 to 62, which close the grade, in `18_grade_1250.rst`. Run 62's
+setup and hold are the flow's, and its partial sign-off passed slack. A
 "timing" row gives the flow's own extraction at SS and its hold at FF. A "partial" row gives the sign-off command's slack
 from ``--only slack,electrical,clocks`` and the flow's hold at FF.

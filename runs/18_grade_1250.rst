@@ -1,0 +1,113 @@
+.. ===========================================================================
+.. 18_grade_1250.rst  Closure of the 1.25 GHz grade
+.. ===========================================================================
+
+=====================================================================
+Runs 57 to 62: Closure of the 1.25 GHz Grade
+=====================================================================
+
+The grade is the base revision at a core period of 800 ps, laid out with the
+flow scripts of the 1.125 GHz grade into ``build/grade_1250``
+(``make GRADE=1250``). The record of runs 55 and 56 had shown that nearly
+every class of the 1.1 layouts failed at 800 ps only because the threshold
+swap had given back SLVT cells down to its margin at 889 ps, so the grade
+was laid out at its own period first and judged before anything else was
+changed. Every figure below is the flow's own unless it is marked as
+sign-off, which means ``signoff run ... --only slack,electrical,clocks``.
+
+1 Bank
+======
+
+Run 57 laid the bank out at 800 ps with its chains in clock-gate order
+(section 4). The flow ended at +20.0 ps of setup at SS, the swap's margin,
+and +10.6 ps of hold at FF. Sign-off read +22.3 ps and +10.8 ps, and passed
+slack, electrical and clocks. SLVT is 0.9% of the placed cells and the
+utilization 51.3%. The bank needed no change of its own.
+
+2 Top
+=====
+
+Run 58 laid the top out on the bank of run 57. The flow missed by 10.3 ps
+on ``hit_valid``, and sign-off missed by 10.3 ps on two ends::
+
+   fail setup/func/SS: -0.010287 ns (at least 0),
+        u_event_input.key[7].key_q[29]$_DFF_P_/QN to bank[7].u_bank/lookup_key[29];
+        2 of 10565 endpoints miss, by 0.01455 ns in all
+
+Both paths were longer than their ends. The key bit ran from its flop in the
+west band (x = 14 um) through buffers at x = 124, 233, 186 and 107 um back to
+its polarity inverter beside the flop (x = 11 um), and then east again
+through five more buffers to bank 7, 904 um of M6 for 430 um of distance.
+The timing-driven placer had strung the buffers of the flop-to-inverter net
+while the two cells stood apart, and the fence of the west band then took
+the inverter back beside the flop. ``hit_valid`` came from the reset
+synchronizer at the south end of the east band (y = 33 um), beside its pin
+(y = 20 um), but its port buffer stood at y = 130 um.
+
+Run 59 placed every port buffer at its pin. The legalizer then pushed the
+``hit_credit`` and ``hit_valid`` buffers up to 141 um away, since the east
+band is a fence and the buffers were not in it, and the flow read -14.1 ps.
+
+Run 60 (bank and top) puts each port buffer in the fence of the cells that
+it serves, and gathers every chain of placement buffers that stands outside
+the fences while its driver and loads share one fence into that fence, at
+their mean location (186 buffers). The top's flow reads +8.7 ps of setup and
++9.6 ps of hold, and sign-off passed slack, electrical and clocks::
+
+   figures: period_ns=0.8 setup_slack_ns=0.007678 hold_slack_ns=0.008819
+
+The bank of run 60 equals that of run 57 in its figures, since the bank has
+no fence.
+
+.. table:: Top of the grade by run
+
+   ====== ============================== ========== ========= ============== =========
+   Run    Change                         Setup ps   Hold ps   Sign-off ps    Cells
+   ====== ============================== ========== ========= ============== =========
+   58     first layout at 800 ps         -10.3      +7.9      -10.3 / n/a    19,603
+   59     port buffers at their pins     -14.1      +7.6      not run        19,603
+   60     buffers kept in their fences   +8.7       +9.6      +7.7 / +8.8    19,990
+   ====== ============================== ========== ========= ============== =========
+
+Cells are placed standard cells without taps and fill. The setup and hold
+columns are the flow's at SS and FF, and the sign-off column gives setup and
+hold.
+
+3 The 1.125 GHz grade on the same scripts
+=========================================
+
+Run 62 rebuilt both levels at 889 ps with every change above. The bank reads
++20.6 ps and +8.9 ps, and the top +20.9 ps and +9.1 ps (238 buffers
+gathered). Both are signed off again in the release run.
+
+4 Scan chains by clock gate
+===========================
+
+The bank's chains now take the flops of each clock gate together, as the
+top's have since release 1.1. The hold cells of both grades before and after
+are listed below. Before, at 1.125 GHz, is the release 1.1 bank (run 51). At
+1.25 GHz it is run 61, the grade's bank laid out from the commit that still
+had strip order. The count on scan inputs sums the hold cells of every padded
+path that ends at a scan input (``make LEVEL-hold-paths``).
+
+.. table:: Hold cells of the bank by chain order
+
+   ========== =========== ================= ============ ================= ===========
+   Grade      Chains      Hold cells        On scan      Placed cells      Cell area
+                                            inputs                         um2
+   ========== =========== ================= ============ ================= ===========
+   1.125 GHz  strips      1,310 (run 51)    about 700    21,664            4,252.2
+   1.125 GHz  clock gate  573               54           20,934            4,198.9
+   1.25 GHz   strips      1,354 (run 61)    900          21,748            4,264.6
+   1.25 GHz   clock gate  694 (run 57)      36           20,759            4,197.8
+   ========== =========== ================= ============ ================= ===========
+
+5 Not done
+==========
+
+- Repeaters at the planned spacing of specification section 9.2 were not
+  inserted. Once the detour was gone, the key and credit nets to the far
+  banks met at both grades with the placer's own repeaters.
+- Threshold flavours, placement of the second-level tables and restructuring
+  were not needed at the bank, and the RTL is unchanged.
+- The 1.25 GHz grade has no ECO revision.
