@@ -79,6 +79,8 @@ virtual clock. They are listed below.
    Port         Functional         Scan shift       Domain
    ============ ================== ================ ======================================
    ``core_clk`` 1.125 GHz (889 ps) 100 MHz (10 ns)  event and hit links, banks, merge,
+                or 1.25 GHz
+                (800 ps), by grade
                                                     core side of the register port
    ``mgmt_clk`` 200 MHz (5 ns)     100 MHz (10 ns)  management side of the register port
    ============ ================== ================ ======================================
@@ -139,8 +141,8 @@ listed below.
 
 Each synchronizer releases two edges of its clock after the pin rises. Every
 other flop has a synchronous reset or none. The reset pins are timed as
-asynchronous inputs, bounded to one period of their own clock (889 ps and
-5 ns, 10 ns in shift) without a hold check.
+asynchronous inputs, bounded to one period of their own clock (889 ps or
+800 ps by grade, and 5 ns, 10 ns in shift) without a hold check.
 
 The hit credit counter counts credits from the third ``core_clk`` edge after
 ``core_rst_n`` rises. The counting stage beyond the hit link must therefore
@@ -162,17 +164,21 @@ driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
    ================================================ ===== ============ ============= =============
    Ports                                            Mode  Clock        Input delay   Output delay
    ================================================ ===== ============ ============= =============
-   ``ev_*``                                         func  ``core_clk`` 355 ps        355 ps
-   ``hit_*``                                        func  ``core_clk`` 578 ps        578 ps
+   ``ev_*``, 1.125 GHz grade                        func  ``core_clk`` 356 ps        356 ps
+   ``ev_*``, 1.25 GHz grade                         func  ``core_clk`` 320 ps        320 ps
+   ``hit_*``, 1.125 GHz grade                       func  ``core_clk`` 578 ps        578 ps
+   ``hit_*``, 1.25 GHz grade                        func  ``core_clk`` 520 ps        520 ps
    ``reg_*``                                        func  ``mgmt_clk`` 2.5 ns        2.5 ns
-   ``scan_in`` and ``scan_out`` 0 to 33             func  ``core_clk`` 445 ps        445 ps
+   ``scan_in`` and ``scan_out`` 0 to 33             func  ``core_clk`` half period   half period
    ``scan_in`` and ``scan_out`` 34                  func  ``mgmt_clk`` 2.5 ns        2.5 ns
-   ``scan_enable``, ``scan_mode``                   func  ``core_clk`` 445 ps        none
+   ``scan_enable``, ``scan_mode``                   func  ``core_clk`` half period   none
    every port but the resets                        shift own clock    5 ns          5 ns
    ================================================ ===== ============ ============= =============
 
 The event link, hit link and register port budgets are the specification's
-limits. The hit link leaves 284 ps inside the block, so its outputs come from
+limits. The constraints derive them from the grade's period at 40% and 65%,
+and round the 1.125 GHz event link up to 356 ps, 1 ps above the limit. The
+hit link leaves 284 ps inside the block at 1.125 GHz and 253 ps at 1.25 GHz, so its outputs come from
 flops at the east edge through the reset gate alone, and ``hit_credit`` goes
 straight into a flop. In functional mode ``scan_enable`` and ``scan_mode`` are
 held low by case analysis, which also holds both ends of every scan chain
