@@ -114,10 +114,10 @@ SIGNOFF_HANDOFF_1125  = lookup_bank range_indexer lookup_bank_eco range_indexer_
 SIGNOFF_HANDOFF_1250  = lookup_bank range_indexer
 
 # Configurations in the order they run, as GRADE:LEVEL. At each grade the
-# base revision goes first, and the ECO revision follows on the base bank's
+# bank goes before its top, and the ECO revision follows on the base bank's
 # database.
-SIGNOFF_RUNS = 1125:lookup_bank 1125:range_indexer 1125:lookup_bank_eco 1125:range_indexer_eco \
-               1250:lookup_bank 1250:range_indexer
+SIGNOFF_RUNS = 1125:lookup_bank 1250:lookup_bank 1125:range_indexer 1250:range_indexer \
+               1125:lookup_bank_eco 1125:range_indexer_eco
 SIGNOFF_GRADES = 1125 1250
 
 grade_dir = $(if $(filter 1125,$(1)),$(BUILD_ROOT),$(BUILD_ROOT)/grade_$(1))

@@ -422,6 +422,33 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 
+# The base layout's threshold swap leaves its paths at 20 ps, and the new
+# gates in front of the hold registers took up to 97 ps (run 65 missed by
+# 8.6 ps at sign-off). The logic cells of every path that now misses the
+# margin go to SLVT, worst path first, which keeps their footprints, places
+# and wires.
+set swapped {}
+for {set round 1} {$round <= 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -slack_max $setup_margin -group_path_count 1]
+    if {![llength $paths]} break
+    set changed 0
+    foreach point [get_property [lindex $paths 0] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[get_property [get_property $cell liberty_cell] is_sequential] || ![regexp {_ASAP7_75t_[RL]$} $master]} continue
+        set fast [lindex [get_lib_cells -quiet */[regsub {_[RL]$} $master _SL]] 0]
+        if {$fast eq ""} continue
+        replace_cell $cell $fast
+        lappend swapped [get_full_name $cell]
+        incr changed
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+puts "eco: [llength $swapped] base cells to SLVT on paths short of the margin: $swapped"
+
 set added [lmap inst [$block getInsts] {
     expr {[dict exists $names_before [$inst getName]] && $inst ni $added ? [continue] : $inst}
 }]
