@@ -582,7 +582,10 @@ each SLVT cell outside the clock network goes back to RVT, or else to LVT,
 where every pin of the cell keeps the level's setup margin on the routed
 wires: 20 ps in the bank and 30 ps at the top, whose margin covers the 23 ps
 by which sign-off reads its longest paths slower. The flavours share their
-footprints, so no wire changes.
+footprints, so no wire changes. The ECO stage works the other way on the
+routed bank: the logic cells of every path that its new gates take below
+the 10 ps setup margin go to SLVT, which changes no footprint, place or wire
+and counts as resized, not as added or moved.
 
 9.4 The 1.25 GHz grade
 ----------------------

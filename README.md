@@ -125,12 +125,20 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the bank's flow through global placement with its
 checks, the equivalence proof of that netlist against the RTL, the floorplan
 and scan check, the top's synthesis and the early sign-off of both levels.
-A clean clone with an empty HOME passed 8 of 8 in 13.8 minutes at commit
-8411e69, beside a sign-off run. Other targets:
+For the 1.25 GHz grade it runs the lock and design checks of both levels,
+the bank's placement and early sign-off, and the top's synthesis and early
+sign-off. A clean clone with an empty HOME passed 13 of 13 in 11.6 minutes
+at commit f56f0ad with `CI_JOBS=4`, beside a sign-off run.
+
+Every target builds the 1.125 GHz grade in `build/`. With `GRADE=1250` the
+same targets build the 1.25 GHz grade in `build/grade_1250/` and sign it off
+with `signoff/LEVEL_1250.toml`. Both grades run the same scripts and
+constraints, and take their core period from `constraints/core_period.sdc`
+(889 ps unless the grade sets 800 ps). Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | both levels of both revisions from a clean checkout to GDS, the sign-off command on each with `--record`, then every measure below; it prints all verdicts and fails if any failed, so it fails while a row stands in `signoff/pending` |
+| `make signoff` | from a clean checkout, both levels of both revisions at 1.125 GHz and both levels of the 1.25 GHz grade to GDS, the sign-off command on each with `--record`, then the measures of each grade (figures, scan flush, clock reports, flat timing, four-state check, hand-off views with their check, and at 1.125 GHz the ECO measures); it prints all verdicts and fails if any failed, so it fails while a row stands in `signoff/pending` |
 | `make eco-rtl`, `make eco-tb`, `make eco-model` | the ECO revision's patched copy of the sources (`eco/*.patch`), its testbench runs and its pipeline model |
 | `make lookup_bank_eco-gds`, `make range_indexer_eco-gds` | the ECO stage on the routed base bank, and the top with the ECO bank in place |
 | `make eco-changes`, `make lookup_bank_eco-equiv` | the ECO's cells added, removed, resized and moved against the base bank (at most 300; `eco-changes-bad` must fail), and its equivalence proof against the patched RTL |
