@@ -94,6 +94,13 @@ Later runs are listed below.
    60  range_indexer buffers kept in fences     partial      +7.7    0        +8.8     0        n/a   19,990    3,405
    61  lookup_bank   1.25 GHz, strip order      final        +20.2   0        +8.9     0        n/a   21,748    4,265
    62  range_indexer 1.125 GHz on run 60's flow partial      +20.9   0        +9.1     0        n/a   20,154    3,279
+   63  lookup_bank   release 2.0, first try     sign-off     +30.1   0        +8.7     0        0     20,812    4,194
+   64  range_indexer release 2.0, first try     sign-off     +10.3   0        +4.2     0        0     20,154    3,278
+   65  lookup_bank   ECO revision, first try    sign-off     -8.6    -8.6     +7.0     0        0     20,836    4,198
+   66  lookup_bank   release 2.0, 1.125 GHz     sign-off     +30.1   0        +8.7     0        0     20,812    4,194
+   67  lookup_bank   release 2.0, 1.25 GHz      sign-off     +22.3   0        +10.8    0        0     20,759    4,198
+   68  range_indexer release 2.0, 1.125 GHz     sign-off     +10.3   0        +4.2     0        0     20,154    3,278
+   69  range_indexer release 2.0, 1.25 GHz      sign-off     +7.7    0        +8.8     0        0     19,990    3,405
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -113,7 +120,10 @@ Records: run 11 in `11_bank_signoff.rst`, runs 12 to 15 in
 1.0, in `15_cell_account.rst`, runs 38 to 54 of release 1.1 in
 `16_release_1_1.rst`, and runs 55 and 56, which time the layouts of release
 1.1 at the 1.25 GHz grade's 800 ps, in `17_grade_timing_record.rst`, and
-runs 57 to 62, which close the grade, in `18_grade_1250.rst`. Run 62's
+runs 57 to 65, which close the grade, and the release runs 66 to 71 in
+`18_grade_1250.rst`. Runs 67 and 69 failed only the power and IR checks
+(and, at the top, the levels check that reads the bank's verdict), which
+cannot run at the grade's period. Run 62's
 setup and hold are the flow's, and its partial sign-off passed slack. A
 "timing" row gives the flow's own extraction at SS and its hold at FF. A "partial" row gives the sign-off command's slack
 from ``--only slack,electrical,clocks`` and the flow's hold at FF.
