@@ -365,3 +365,36 @@ The ECO revision's views come from the same rules under the level names
 ``make handoff HANDOFF_LEVELS="lookup_bank_eco range_indexer_eco"``. Their
 cells, macros and modules keep the names ``lookup_bank`` and
 ``range_indexer``, so one revision replaces the other in the chip.
+
+12 Speed grades
+===============
+
+The block comes in two speed grades of the base revision, at a core period
+of 889 ps (1.125 GHz) and 800 ps (1.25 GHz). Both have the same RTL,
+outlines, pins, layers and port protocols, and the same behaviour at every
+port, cycle for cycle, so that one replaces the other in the chip with no
+change but the core clock. Only the port budgets that follow from the period
+differ (section 5). The views of the 1.25 GHz grade are written by
+``make GRADE=1250 handoff HANDOFF_LEVELS="lookup_bank range_indexer"`` into
+``build/grade_1250/handoff/LEVEL/``, under the same level, cell and module
+names. The 1.25 GHz grade has no ECO revision.
+
+The sign-off figures of both grades in release 2.0 are listed below.
+
+.. table:: Sign-off figures by grade
+
+   ====================== ===================== ===================== ==========
+   Figure                 1.125 GHz             1.25 GHz              Runs
+   ====================== ===================== ===================== ==========
+   Bank setup, hold       +30.1 ps, +8.7 ps     +22.3 ps, +10.8 ps    66, 67
+   Top setup, hold        +10.3 ps, +4.2 ps     +7.7 ps, +8.8 ps      68, 69
+   Port register skew     bank 7.0, top 19.0 ps bank 8.7, top 19.5 ps 66 to 69
+   Bank power             39.41 mW              43.73 mW, estimated   66
+   Top power              317.70 mW             352.5 mW, estimated   68
+   Static IR drop         0.47%, 0.98%          0.52%, 1.09%, est.    66, 68
+   ====================== ===================== ===================== ==========
+
+The power and IR drop of the 1.25 GHz grade are estimates scaled from the
+1.125 GHz sign-off at the same activity per cycle, because the testbench runs
+the core clock at 889 ps alone, so the sign-off command judged neither at
+800 ps.
