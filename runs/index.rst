@@ -101,6 +101,8 @@ Later runs are listed below.
    67  lookup_bank   release 2.0, 1.25 GHz      sign-off     +22.3   0        +10.8    0        0     20,759    4,198
    68  range_indexer release 2.0, 1.125 GHz     sign-off     +10.3   0        +4.2     0        0     20,154    3,278
    69  range_indexer release 2.0, 1.25 GHz      sign-off     +7.7    0        +8.8     0        0     19,990    3,405
+   70  lookup_bank   release 2.0, ECO revision  sign-off     +30.1   0        +6.4     0        0     20,836    4,198
+   71  range_indexer release 2.0, ECO revision  sign-off     +10.3   0        +4.2     0        0     20,154    3,278
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that

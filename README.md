@@ -41,7 +41,7 @@ commits after it change documents, records and CI only. Only a
 - 1.125 GHz grade, base revision: `SIGNOFF PASS lookup_bank` (run 66, 28
   passed) and `SIGNOFF PASS range_indexer` (run 68, 29 passed).
 - 1.125 GHz grade, ECO revision: `lookup_bank_eco` (run 70) `SIGNOFF PASS` (29 passed) and
-  `range_indexer_eco` (run 71) was still being signed off when this was written.
+  `range_indexer_eco` (run 71) `SIGNOFF PASS` (30 passed).
 - 1.25 GHz grade: `SIGNOFF FAIL lookup_bank_1250` (run 67, 26 passed, failed
   power and ir) and `SIGNOFF FAIL range_indexer_1250` (26 passed, failed power, ir and levels, the last because the bank failed) (run 69). Every timing, layout, DRC, LVS,
   clock, function and lock check of the grade passed. The power and IR checks
@@ -64,8 +64,8 @@ power and IR drop.
 
 | Target | Required | 1.1 (be7b837) | 2.0 at 1.125 GHz (09bf14c) | 2.0 ECO, 1.125 GHz | 2.0 at 1.25 GHz (09bf14c) | Run |
 |---|---|---|---|---|---|---|
-| Core clock at SS with OCV | 889 ps; grade 800 ps | bank +30.5 ps, top +17.0 ps | bank +30.1 ps, top +10.3 ps | bank +30.1 ps, top still running | bank +22.3 ps, top +7.7 ps | 66, 68; 70, 71; 67, 69 |
-| Hold at FF | no violation | bank +6.9 ps, top +9.6 ps | bank +8.7 ps, top +4.2 ps | bank +6.4 ps, top still running | bank +10.8 ps, top +8.8 ps | same |
+| Core clock at SS with OCV | 889 ps; grade 800 ps | bank +30.5 ps, top +17.0 ps | bank +30.1 ps, top +10.3 ps | bank +30.1 ps, top +10.3 ps | bank +22.3 ps, top +7.7 ps | 66, 68; 70, 71; 67, 69 |
+| Hold at FF | no violation | bank +6.9 ps, top +9.6 ps | bank +8.7 ps, top +4.2 ps | bank +6.4 ps, top +4.2 ps | bank +10.8 ps, top +8.8 ps | same |
 | Flat timing, both levels | met | setup +19.8 ps, hold +8.4 ps | still running | still running | still running | flat timing |
 | Event, hit and register links | 355 ps, 578 ps, 2.5 ns; grade 320 ps, 520 ps, 2.5 ns | met | met (event link constrained at 356 ps) | met | met | 68, 71, 69 |
 | Port registers | within 44.5 ps of the mean | bank 7.2 ps, top 18.2 ps | bank 7.0 ps, top 19.0 ps | same layouts | bank 8.7 ps, top 19.5 ps | 66, 68, 67, 69 |
