@@ -178,9 +178,15 @@ estimates and 17.52 mW from Liberty) and 1.75 mW of standard cells, of which
 One ``make signoff SIGNOFF_JOBS=14`` of commit 09bf14c, from a clean
 checkout with the lock beside it and nothing pulled in while it ran, built
 and signed off the six configurations (runs 66 to 71) and then ran the
-measures of both grades in (still running) minutes. The verdicts::
+measures of both grades in 180 minutes. The verdicts::
 
-   (the run had not ended when this was written)
+   lookup_bank          SIGNOFF PASS lookup_bank: 28 passed
+   lookup_bank_1250     SIGNOFF FAIL lookup_bank_1250: 26 passed; failed: power, ir
+   range_indexer        SIGNOFF PASS range_indexer: 29 passed
+   range_indexer_1250   SIGNOFF FAIL range_indexer_1250: 26 passed; failed: power, ir, levels
+   lookup_bank_eco      SIGNOFF PASS lookup_bank_eco: 29 passed
+   range_indexer_eco    SIGNOFF PASS range_indexer_eco: 30 passed
+   19 measures of both grades: PASS
 
 Every check of the grade's two configurations passed but power and IR (and
 the top's levels check, which reads the bank's verdict), for the reason of

@@ -35,7 +35,8 @@ customer's approval of its update latency.
 The figures below come from one `make signoff SIGNOFF_JOBS=14` of commit
 09bf14c, from a clean checkout with the lock beside it, in which nothing
 else was pulled in while it ran (runs 66 to 71 in `runs/index.rst`). The
-commits after it change documents, records and CI only. Only a
+commits after it change documents, records, CI and `signoff/pending` only.
+Only a
 `SIGNOFF PASS` from the sign-off command counts as signed off.
 
 - 1.125 GHz grade, base revision: `SIGNOFF PASS lookup_bank` (run 66, 28
@@ -48,9 +49,10 @@ commits after it change documents, records and CI only. Only a
   cannot run, because the locked testbench clocks `core_clk` at a fixed
   0.889 ns and no workload run exists at 800 ps. Those five items were then
   listed in `signoff/pending`, after the run, with a power and IR estimate in
-  their place (`runs/18_grade_1250.rst`, section 6), so the grade reads
-  `SIGNOFF OPEN` from the next run on, not `SIGNOFF PASS`.
-- The measures of `make signoff`: still running when this was written.
+  their place (`runs/18_grade_1250.rst`, section 6). With the rows in place
+  the grade's verdict is `SIGNOFF OPEN`, not `SIGNOFF PASS`; no run has been
+  made since the rows were added.
+- The measures of `make signoff`: all 19 passed (1.125 GHz: figures, scan flush and clock report of both levels, flat timing, four-state check, hand-off views of all four levels and the ECO measures; 1.25 GHz: the same but the ECO measures, with the hand-off views of both levels). The run took 180 minutes and ended with the verdicts as listed, so `make signoff` exited 1 on the grade's two configurations.
 - A first release run of commit 9a5a193 (runs 63 to 65) signed off both
   1.125 GHz levels and failed at the ECO bank, by 8.6 ps of setup and a stale
   `[frozen]` entry. Commit 09bf14c mends both, and the release was run again
@@ -66,15 +68,15 @@ power and IR drop.
 |---|---|---|---|---|---|---|
 | Core clock at SS with OCV | 889 ps; grade 800 ps | bank +30.5 ps, top +17.0 ps | bank +30.1 ps, top +10.3 ps | bank +30.1 ps, top +10.3 ps | bank +22.3 ps, top +7.7 ps | 66, 68; 70, 71; 67, 69 |
 | Hold at FF | no violation | bank +6.9 ps, top +9.6 ps | bank +8.7 ps, top +4.2 ps | bank +6.4 ps, top +4.2 ps | bank +10.8 ps, top +8.8 ps | same |
-| Flat timing, both levels | met | setup +19.8 ps, hold +8.4 ps | still running | still running | still running | flat timing |
+| Flat timing, both levels | met | setup +19.8 ps, hold +8.4 ps | setup +20.6 ps, hold +9.1 ps | setup +20.5 ps, hold +6.5 ps | setup +20.0 ps, hold +9.6 ps | flat timing |
 | Event, hit and register links | 355 ps, 578 ps, 2.5 ns; grade 320 ps, 520 ps, 2.5 ns | met | met (event link constrained at 356 ps) | met | met | 68, 71, 69 |
 | Port registers | within 44.5 ps of the mean | bank 7.2 ps, top 18.2 ps | bank 7.0 ps, top 19.0 ps | same layouts | bank 8.7 ps, top 19.5 ps | 66, 68, 67, 69 |
-| Top routed register skew, SS, TT, FF | within the tree builder's 63 ps | 52.6, 33.1, 40.6 ps | still running | same layout | still running | clock report |
+| Top routed register skew, SS, TT, FF | within the tree builder's 63 ps | 52.6, 33.1, 40.6 ps | 50.6, 32.6, 44.1 ps | same layout | 38.2, 27.7, 35.8 ps | clock report |
 | Outlines | 126.63 um square; 560.5 x 280.3 um | same | same | same | same | layout figures |
 | Bank utilization at 126.63 um | 52%; grade at most 55% | 51.6% | 51.3% (4,194.1 um2 of cells) | 51.3% (4,197.6 um2) | 51.3% (4,197.8 um2) | 66, 70, 67 |
 | Placed cells, bank and top | reported by stage (`make LEVEL-cells`) | 21,664, 20,195 | 20,812, 20,154 | 20,836, 20,154 | 20,759, 19,990 | 66, 68, 70, 67, 69 |
 | Bank hold cells | reported before and after the chain order | 1,310 | 573 | | 694 (1,354 in strip order) | record of runs 57 to 65 |
-| SLVT share | at most 32% at each level | bank 0.4%, top 2.1% | still running | still running | still running | layout figures |
+| SLVT share | at most 32% at each level | bank 0.4%, top 2.1% | bank 0.5%, top 2.1% | bank 0.7% | bank 0.9%, top 3.0% | layout figures |
 | Static IR drop | 0.5% bank, 1.5% top; grade 0.6%, 1.4% | 0.47%, 0.98% | 0.47%, 0.98% | 0.47%, same top | not run (pending); estimated 0.52%, 1.09% | 66, 68, 70; section 6 of the record |
 | Power (`power_mw`) | reported; grade at 1.25 GHz | bank 39.28 mW, top 316.62 mW | bank 39.41 mW, top 317.70 mW | bank 39.42 mW | not run (pending); estimated 43.73 mW, 352.5 mW | same |
 | Standard cells' own power | reported | bank 1.48 mW, top 2.424 mW | bank 1.64 mW, top 2.42 mW | | estimated 1.75 mW, 2.69 mW | same |
