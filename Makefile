@@ -37,6 +37,7 @@ include eco/top.mk
 include flow/handoff.mk
 include dft/dft.mk
 include tb/tb.mk
+include flow/power.mk
 include model/model.mk
 include eco/eco.mk
 
@@ -103,11 +104,13 @@ $(SIGNOFF_LEVELS:%=%-signoff) $(SIGNOFF_ECO_LEVELS:%=%-signoff): %-signoff:
 	    echo $$? > $(BUILD_DIR)/signoff/$*.status; tail -n 1 $(BUILD_DIR)/signoff/$*.log
 
 # The project's own measurements of what the command does not judge. The
-# ECO revision is signed off at 1.125 GHz alone.
+# ECO revision is signed off at 1.125 GHz alone. The power stand-in takes the
+# place of the command's power and drop checks at a grade whose period the
+# locked testbench does not run, and runs at 1.125 GHz beside the command's.
 SIGNOFF_MEASURES = lookup_bank-figures range_indexer-figures \
                    lookup_bank-scan-flush range_indexer-scan-flush \
                    lookup_bank-clock-report range_indexer-clock-report \
-                   flat-timing tb-xcheck handoff
+                   flat-timing tb-xcheck handoff power-standin
 SIGNOFF_MEASURES_1125 = $(SIGNOFF_MEASURES) eco-measures
 SIGNOFF_MEASURES_1250 = $(SIGNOFF_MEASURES)
 SIGNOFF_HANDOFF_1125  = lookup_bank range_indexer lookup_bank_eco range_indexer_eco
