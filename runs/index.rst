@@ -103,6 +103,17 @@ Later runs are listed below.
    69  range_indexer release 2.0, 1.25 GHz      sign-off     +7.7    0        +8.8     0        0     19,990    3,405
    70  lookup_bank   release 2.0, ECO revision  sign-off     +30.1   0        +6.4     0        0     20,836    4,198
    71  range_indexer release 2.0, ECO revision  sign-off     +10.3   0        +4.2     0        0     20,154    3,278
+   72  lookup_bank   1.25 GHz, workload 800 ps  power only   n/a     n/a      n/a      n/a      n/a   20,759    4,198
+   73  range_indexer ECO frozen start on DEF    frozen only  n/a     n/a      n/a      n/a      n/a   20,154    3,278
+   74  lookup_bank   1.25 GHz, rows pending     sign-off     +22.3   0        +10.8    0        0     20,759    4,198
+   75  both levels   power stand-in, 1.125 GHz  power        n/a     n/a      n/a      n/a      n/a   n/a       n/a
+   76  both levels   power stand-in, 1.25 GHz   power        n/a     n/a      n/a      n/a      n/a   n/a       n/a
+   77  lookup_bank   release 2.0 run 2, 1.125   sign-off     +30.1   0        +8.7     0        0     20,812    4,194
+   78  lookup_bank   release 2.0 run 2, 1.25    sign-off     +22.3   0        +10.8    0        0     20,759    4,198
+   79  range_indexer release 2.0 run 2, 1.125   sign-off     +10.3   0        +4.2     0        0     20,154    3,278
+   80  range_indexer release 2.0 run 2, 1.25    sign-off     +7.7    0        +8.8     0        0     19,990    3,405
+   81  lookup_bank   release 2.0 run 2, ECO     sign-off     +30.1   0        +6.4     0        0     20,836    4,198
+   82  range_indexer release 2.0 run 2, ECO     sign-off     +10.3   0        +4.2     0        0     20,154    3,278
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -125,7 +136,11 @@ Records: run 11 in `11_bank_signoff.rst`, runs 12 to 15 in
 runs 57 to 65, which close the grade, and the release runs 66 to 71 in
 `18_grade_1250.rst`. Runs 67 and 69 failed only the power and IR checks
 (and, at the top, the levels check that reads the bank's verdict), which
-cannot run at the grade's period. Run 62's
+cannot run at the grade's period. Runs 72 to 76 (power and IR drop of the
+grade, on layouts rebuilt from 306b7f9) and the second release run of
+release 2.0, runs 77 to 82 of commit 397b832, are in `19_grade_power.rst`.
+Runs 75 and 76 are the project's power stand-in, whose figures are in that
+record. Run 62's
 setup and hold are the flow's, and its partial sign-off passed slack. A
 "timing" row gives the flow's own extraction at SS and its hold at FF. A "partial" row gives the sign-off command's slack
 from ``--only slack,electrical,clocks`` and the flow's hold at FF.
