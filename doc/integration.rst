@@ -217,7 +217,9 @@ their drops add. The shares and the figures are listed below.
 The power at the workload was 39.3 mW per bank, of which 37.8 mW is the
 SRAM power that the requirements state (5 mW per 64x256 and 256x64, 2 mW
 per 128x64), in run 51, and 316.6 mW in the top's sign-off in run 52. Both
-figures are estimates.
+figures are estimates. The 1.25 GHz grade shares the budget as 0.6% in the
+bank and 1.4% at the top, and scales the SRAM figures with the clock (5.56
+and 2.22 mW). Its figures are in section 12.
 
 7 Layers
 ========
@@ -386,15 +388,19 @@ The sign-off figures of both grades in release 2.0 are listed below.
    ====================== ===================== ===================== ==========
    Figure                 1.125 GHz             1.25 GHz              Runs
    ====================== ===================== ===================== ==========
-   Bank setup, hold       +30.1 ps, +8.7 ps     +22.3 ps, +10.8 ps    66, 67
-   Top setup, hold        +10.3 ps, +4.2 ps     +7.7 ps, +8.8 ps      68, 69
-   Port register skew     bank 7.0, top 19.0 ps bank 8.7, top 19.5 ps 66 to 69
-   Bank power             39.41 mW              43.73 mW, estimated   66
-   Top power              317.70 mW             352.5 mW, estimated   68
-   Static IR drop         0.47%, 0.98%          0.52%, 1.09%, est.    66, 68
+   Bank setup, hold       +30.1 ps, +8.7 ps     +22.3 ps, +10.8 ps    77, 78
+   Top setup, hold        +10.3 ps, +4.2 ps     +7.7 ps, +8.8 ps      79, 80
+   Port register skew     bank 7.0, top 19.0 ps bank 8.7, top 19.5 ps 77 to 80
+   Bank power             39.41 mW              43.66 mW, stand-in    77
+   Top power              317.70 mW             352.33 mW, stand-in   79
+   Static IR drop         0.47%, 0.98%          0.527%, 0.810%,       77, 79
+                                                stand-in
    ====================== ===================== ===================== ==========
 
-The power and IR drop of the 1.25 GHz grade are estimates scaled from the
-1.125 GHz sign-off at the same activity per cycle, because the testbench runs
-the core clock at 889 ps alone, so the sign-off command judged neither at
-800 ps.
+The sign-off command judged neither power nor IR drop of the 1.25 GHz grade,
+because the testbench runs the core clock at 889 ps alone. Its figures come
+from the project's stand-in measure (``make GRADE=1250 power-standin``), which
+runs the same workload on the grade's routed netlists and reads its activity
+at 800 ps, cycle for cycle. At 1.125 GHz the same measure gave power within
+0.05% of the sign-off's and the top's drop 0.21 points lower, so the top's
+drop at 1.25 GHz is best taken as about 1.0%, within its 1.4% share.
