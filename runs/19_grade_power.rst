@@ -137,10 +137,10 @@ The verdicts::
    lookup_bank_eco      SIGNOFF PASS lookup_bank_eco: 29 passed
    range_indexer_eco    SIGNOFF PASS range_indexer_eco: 30 passed
 
-The 1.125 GHz measures but the ECO measures had all passed (figures, scan
-flush, clock reports, flat timing, four-state check, hand-off views and the
-stand-in) when this record was written. The ECO measures and the 1.25 GHz
-measures were still running, and their verdicts are not recorded here. The
+All eleven 1.125 GHz measures passed (figures, scan flush, clock reports,
+flat timing, four-state check, hand-off views, the stand-in and the ECO
+measures). The 1.25 GHz measures were still running when this record was
+written, and their verdicts are not recorded here. The
 ten 1.25 GHz measures passed in a separate run on the grade's layouts of
 runs 72 to 76, whose flow is the release's.
 

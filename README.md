@@ -60,10 +60,11 @@ The commits after it change documents, records and the text of
 - The measures of `make signoff` (at each grade: figures, scan flush and
   clock report of both levels, flat timing, four-state check, hand-off views
   with their check and the power stand-in; at 1.125 GHz also the ECO
-  measures). In the release run the ten 1.125 GHz measures but the ECO
-  measures had passed when these figures were written. The ECO measures and
-  the 1.25 GHz measures were still running, so the run's total time and exit
-  status are not given here. The ten 1.25 GHz measures passed in a separate
+  measures). In the release run all eleven 1.125 GHz measures passed, the
+  ECO measures among them (ECO size, both equivalence proofs, the unchanged
+  ECO top, scan flush, flat timing and the four-state check). The 1.25 GHz
+  measures were still running when these figures were written, so the run's
+  total time and exit status are not given here. The ten 1.25 GHz measures passed in a separate
   run on the same grade's layouts, rebuilt from commit 306b7f9, whose flow is
   the release's. The release run of 09bf14c had passed all 19 measures but
   the stand-in.
