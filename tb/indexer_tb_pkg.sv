@@ -1,5 +1,5 @@
 // =============================================================================
-// indexer_tb_pkg.sv  Scoreboard tables and lookup of the testbench
+// indexer_tb_pkg.sv  Scoreboard, lookup and core clock of the testbenches
 // =============================================================================
 
 package indexer_tb_pkg;
@@ -8,6 +8,16 @@ package indexer_tb_pkg;
   localparam int LEVELS = 3;
 
   localparam logic [31:0] ID_VALUE = 32'h5250_4931;
+
+  // Core clock period of a run without +period_ns
+  localparam real DEFAULT_PERIOD_NS = 0.889;
+
+  function automatic real run_period_ns();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = DEFAULT_PERIOD_NS;
+    return period;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Address map
@@ -526,3 +536,101 @@ package indexer_tb_pkg;
   endclass
 
 endpackage
+
+// =============================================================================
+// Core clock
+// =============================================================================
+
+module indexer_tb_clock (
+  output logic clk = 1'b0
+);
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import indexer_tb_pkg::*;
+
+  localparam int LONGEST_PS = 16_000;
+
+  real    period_ns = DEFAULT_PERIOD_NS;
+  int     period_ps = 889;
+  int     error_ps  = 0;
+  int     generated = 889;
+  longint first_rise = -1;
+  longint last_rise  = -1;
+  longint rises      = 0;
+
+  // Every delay below is a constant. With a delay read from a variable, the
+  // simulation model of Verilator evaluates the design's flops in its active
+  // region, which doubles the run time. The two speed grades' periods
+  // therefore have generators of their own, and any other period is built
+  // from binary steps, at the cost of a time slot for each step.
+  task automatic wait_ps(int amount);
+    if (amount[13]) #8192;
+    if (amount[12]) #4096;
+    if (amount[11]) #2048;
+    if (amount[10]) #1024;
+    if (amount[9]) #512;
+    if (amount[8]) #256;
+    if (amount[7]) #128;
+    if (amount[6]) #64;
+    if (amount[5]) #32;
+    if (amount[4]) #16;
+    if (amount[3]) #8;
+    if (amount[2]) #4;
+    if (amount[1]) #2;
+    if (amount[0]) #1;
+  endtask
+
+  // +clock_error_ps lengthens the generated period alone, so that the check
+  // below can be seen to fail.
+  initial begin : generator
+    period_ns = run_period_ns();
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    if (!$value$plusargs("clock_error_ps=%d", error_ps))
+      error_ps = 0;
+    generated = period_ps + error_ps;
+    if (generated < 2 || generated > LONGEST_PS) begin
+      $display("BENCH FAIL +period_ns=%0.4f is outside the core clock generator's range", period_ns);
+      $finish;
+    end
+    case (generated)
+      889:
+        forever begin
+          #444 clk = 1'b1;
+          #445 clk = 1'b0;
+        end
+      800:
+        forever begin
+          #400 clk = 1'b1;
+          #400 clk = 1'b0;
+        end
+      default:
+        forever begin
+          wait_ps(generated / 2);
+          clk = 1'b1;
+          wait_ps(generated - generated / 2);
+          clk = 1'b0;
+        end
+    endcase
+  end
+
+  function automatic longint now_ps();
+    return $time;
+  endfunction
+
+  // Period check
+  always @(posedge clk) begin
+    if (last_rise >= 0 && ((real'($time - last_rise) > period_ns * 1000.0 + 0.5)
+                           || (real'($time - last_rise) < period_ns * 1000.0 - 0.5))) begin
+      $display("BENCH FAIL core_clk period measured as %0.3f ns at %0.3f ns, +period_ns=%0.4f",
+               real'($time - last_rise) / 1000.0, real'($time) / 1000.0, period_ns);
+      $finish;
+    end
+    if (rises == 0)
+      first_rise = $time;
+    rises++;
+    last_rise = $time;
+  end
+
+endmodule

@@ -23,7 +23,7 @@ module lookup_bank_tb;
   // Device under test
   // ===========================================================================
 
-  logic        core_clk       = 1'b0;
+  wire         core_clk;
   logic        core_rst_n     = 1'b0;
   logic        lookup_valid   = 1'b0;
   logic        lookup_present = 1'b0;
@@ -48,7 +48,9 @@ module lookup_bank_tb;
 
   lookup_bank dut (.*);
 
-  always #0.4445 core_clk = ~core_clk;
+  indexer_tb_clock core_clock (.clk(core_clk));
+
+  real core_period_ns = DEFAULT_PERIOD_NS;
 
   // ===========================================================================
   // Reporting
@@ -71,9 +73,16 @@ module lookup_bank_tb;
     $display("note: %s", text);
   endfunction
 
+  // The limit is counted in core cycles, but kept in time so that it also
+  // ends a run whose clock has stopped.
+  localparam longint WATCHDOG_CYCLES = 225_000;
+
   initial begin : watchdog
-    #200_000;
-    fail("watchdog expired");
+    forever begin
+      #1000;
+      if ($realtime > WATCHDOG_CYCLES * core_period_ns)
+        fail("watchdog expired");
+    end
   end
 
   // ===========================================================================
@@ -542,9 +551,7 @@ module lookup_bank_tb;
 
   initial begin : run
     int seed;
-    real period;
-    if ($value$plusargs("period_ns=%f", period) && (period < 0.884 || period > 0.894))
-      fail($sformatf("+period_ns=%0.3f, but the core clock runs at 0.889 ns", period));
+    core_period_ns = run_period_ns();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "bank";
     if (!$value$plusargs("seed=%d", seed))
@@ -557,6 +564,9 @@ module lookup_bank_tb;
     test_entries();
     test_random();
     note($sformatf("%s: %0d events, %0d entries, %0d cycles", test_name, events_sent, entries_seen, cycle));
+    note($sformatf("core_clk period %0.4f ns over %0d cycles",
+                   real'(core_clock.last_rise - core_clock.first_rise) / 1000.0 / real'(core_clock.rises - 1),
+                   core_clock.rises - 1));
     if (!failed)
       $display("BENCH PASS");
     $finish;

@@ -34,7 +34,7 @@ module range_indexer_tb;
   // Device under test
   // ===========================================================================
 
-  logic         core_clk      = 1'b0;
+  wire          core_clk;
   logic         mgmt_clk      = 1'b0;
   logic         core_rst_n    = 1'b1;
   logic         mgmt_rst_n    = 1'b1;
@@ -66,14 +66,19 @@ module range_indexer_tb;
   // Clocks
   // ===========================================================================
 
-  // Every delay in the bench is a constant: a single delay taken from a
-  // variable makes Verilator schedule the whole design in a slower region,
-  // which triples the run time.  The core clock therefore runs at the
-  // specification's 0.889 ns, and +period_ns is only checked against it.
-  // 5 ns is no multiple of that period, so the crossings see every phase.
-  localparam real CORE_PERIOD_NS = 0.889;
+  // The core clock runs at +period_ns, from constant delays only.
+  indexer_tb_clock core_clock (.clk(core_clk));
 
-  always #0.4445 core_clk = ~core_clk;
+  real core_period_ns = DEFAULT_PERIOD_NS;
+
+  // The management clock runs at 5.001 ns, high for 2.5 ns and low for
+  // 2.501 ns. At exactly 5 ns and a core period of 0.8 ns, the two clocks'
+  // edges would meet again every 20 ns, and the crossings would see only
+  // four phases. 5001 ps shares no factor with 800 or 889 ps, so the edges
+  // step through every picosecond of either core period, and the phases
+  // repeat after 5001 core cycles.
+  localparam int  MGMT_PERIOD_PS = 5001;
+  localparam real MGMT_PERIOD_NS = 5.001;
 
   // Both resets fall at time zero, so that the synchronizers are cleared
   // before the first clock edge whatever state the flops start in.
@@ -82,16 +87,20 @@ module range_indexer_tb;
     mgmt_rst_n = 1'b0;
   end
 
-  always #2.5 mgmt_clk = ~mgmt_clk;
+  initial
+    forever begin
+      #2.5   mgmt_clk = 1'b1;
+      #2.501 mgmt_clk = 1'b0;
+    end
 
   // ===========================================================================
   // Reporting
   // ===========================================================================
 
-  string test_name   = "random";
-  bit    failed      = 1'b0;
-  bit    stopping    = 1'b0;
-  real   watchdog_ns = 400_000.0;
+  string  test_name       = "random";
+  bit     failed          = 1'b0;
+  bit     stopping        = 1'b0;
+  longint watchdog_cycles = 450_000;
 
   // A miss is reported and the run goes on, a failure ends it.
   function automatic void miss(string reason);
@@ -111,10 +120,12 @@ module range_indexer_tb;
     $display("note: %s", text);
   endfunction
 
+  // The limit is counted in core cycles, but kept in time so that it also
+  // ends a run whose clock has stopped.
   initial begin : watchdog
     forever begin
       #1000;
-      if ($realtime > watchdog_ns)
+      if ($realtime > watchdog_cycles * core_period_ns)
         fail("watchdog expired");
     end
   end
@@ -555,6 +566,63 @@ module range_indexer_tb;
       miss("a bank scan output is not low outside test mode");
 
   // ===========================================================================
+  // Crossing phases
+  // ===========================================================================
+
+  // The phase of a mgmt_clk rising edge is the time since the last core_clk
+  // rising edge, in ps. A change of reg_req or reg_ack is seen at the edge
+  // after the one that made it, and a reset change is counted at the first
+  // edge after it.
+  bit     handshake_phases [int];
+  bit     reset_phases [int];
+  bit     crossing_phases [int];
+  int     crossing_edges = 0;
+  int     phase_before   = -1;
+  logic   req_before     = 1'b0;
+  logic   ack_before     = 1'b0;
+  int     reset_changes  = 0;
+  int     resets_counted = 0;
+  longint mgmt_rise      = -1;
+
+  always @(core_rst_n, mgmt_rst_n)
+    reset_changes++;
+
+  always @(posedge mgmt_clk) begin
+    longint now;
+    int phase;
+    now   = core_clock.now_ps();
+    phase = int'((now - core_clock.last_rise) % longint'(core_clock.generated));
+    if (mgmt_rise >= 0 && now - mgmt_rise != MGMT_PERIOD_PS)
+      fail($sformatf("mgmt_clk period measured as %0.3f ns", real'(now - mgmt_rise) / 1000.0));
+    mgmt_rise = now;
+    if (phase_before >= 0 && !$isunknown({reg_req, reg_ack, req_before, ack_before})
+        && (reg_req != req_before || reg_ack != ack_before)) begin
+      handshake_phases[phase_before] = 1'b1;
+      crossing_phases[phase_before]  = 1'b1;
+      crossing_edges++;
+    end
+    if (reset_changes != resets_counted) begin
+      reset_phases[phase]    = 1'b1;
+      crossing_phases[phase] = 1'b1;
+      crossing_edges++;
+      resets_counted = reset_changes;
+    end
+    req_before   = reg_req;
+    ack_before   = reg_ack;
+    phase_before = phase;
+  end
+
+  function automatic void report_clocks();
+    note($sformatf("crossing phases: %0d distinct at %0d mgmt_clk edges (register port %0d, resets %0d), 1 ps steps of a %0d ps core period",
+                   crossing_phases.num(), crossing_edges, handshake_phases.num(), reset_phases.num(),
+                   core_clock.generated));
+    if (core_clock.rises > 1)
+      note($sformatf("core_clk period %0.4f ns over %0d cycles",
+                     real'(core_clock.last_rise - core_clock.first_rise) / 1000.0 / real'(core_clock.rises - 1),
+                     core_clock.rises - 1));
+  endfunction
+
+  // ===========================================================================
   // Resets
   // ===========================================================================
 
@@ -571,7 +639,21 @@ module range_indexer_tb;
   logic [31:0] master_data;
   bit          sram_posted [BANKS];
 
+  // A reset asserted in the time slot of a rising edge of its own clock
+  // races the flops and checks of that edge. The clocks' phases sweep, so a
+  // fixed offset from the other clock's edge can land there, and the reset
+  // is then moved 50 ps later.
+  function automatic bit core_edge_now();
+    return (core_clock.now_ps() - core_clock.last_rise) % longint'(core_clock.generated) == 0;
+  endfunction
+
+  function automatic bit mgmt_edge_now();
+    return mgmt_rise >= 0 && (core_clock.now_ps() - mgmt_rise) % MGMT_PERIOD_PS == 0;
+  endfunction
+
   task automatic core_reset_assert();
+    if (core_edge_now())
+      #0.05;
     core_reset_active = 1'b1;
     core_reset_time   = $realtime;
     core_rst_n        = 1'b0;
@@ -604,6 +686,8 @@ module range_indexer_tb;
   endtask
 
   task automatic mgmt_reset_assert();
+    if (mgmt_edge_now())
+      #0.05;
     mgmt_reset_active = 1'b1;
     mgmt_reset_time   = $realtime;
     mgmt_rst_n        = 1'b0;
@@ -674,7 +758,7 @@ module range_indexer_tb;
       if (address == REG_CONTROL && !data[0]) begin
         ev_ready_forbidden = 1'b1;
         // The acknowledge rose at the previous mgmt_clk edge.
-        if (ready_time > $realtime - 5.0)
+        if (ready_time > $realtime - MGMT_PERIOD_NS)
           fail("ev_ready still high after the acknowledge of the write that cleared LOOKUP_EN");
       end
       if (address == REG_STATUS && data[16])
@@ -1822,7 +1906,7 @@ module range_indexer_tb;
     // Request not yet in the core domain, credits toggling during the reset
     background_access(1'b0, bank_base(2) + 16'h0008, '0, 1'b0, 1'b0);
     core_reset_pulse(20, 1'b1, 1'b1);
-    earliest = core_release_time + INIT_CYCLES * CORE_PERIOD_NS;
+    earliest = core_release_time + INIT_CYCLES * core_period_ns;
     wait_background(SLOW_ACCESS);
     if (last_ack_time < earliest)
       miss($sformatf("the read pending at the core reset was acknowledged %0.1f ns after the release, before the banks were initialized",
@@ -1848,7 +1932,7 @@ module range_indexer_tb;
     #0.05;
     core_reset_release();
     wait_background(SLOW_ACCESS);
-    if (last_ack_time < core_release_time + INIT_CYCLES * CORE_PERIOD_NS)
+    if (last_ack_time < core_release_time + INIT_CYCLES * core_period_ns)
       miss("the write raised just before the core reset was acknowledged before the initialization");
     repeat (20) @(posedge core_clk);
     if (first_accept_cycle < 0)
@@ -1872,7 +1956,7 @@ module range_indexer_tb;
     // with its effect lost, or performed again after initialization.
     wait_background(SLOW_ACCESS);
     repeat (20) @(posedge core_clk);
-    if (last_ack_time < core_release_time + INIT_CYCLES * CORE_PERIOD_NS) begin
+    if (last_ack_time < core_release_time + INIT_CYCLES * core_period_ns) begin
       note($sformatf("CONTROL write requested at %0.1f ns, reset at %0.1f ns, acknowledged at %0.1f ns with its effect lost",
                      last_request_time, core_reset_time, last_ack_time));
       if (first_accept_cycle >= 0)
@@ -2112,18 +2196,16 @@ module range_indexer_tb;
 
   initial begin : run
     int seed;
-    real period;
-    if ($value$plusargs("period_ns=%f", period) && (period < 0.995 * CORE_PERIOD_NS || period > 1.005 * CORE_PERIOD_NS))
-      fail($sformatf("+period_ns=%0.3f, but the core clock runs at %0.3f ns", period, CORE_PERIOD_NS));
+    core_period_ns = run_period_ns();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_seed(seed);
     case (test_name)
-      "workload":   watchdog_ns = 200_000.0;
-      "multiword":  watchdog_ns = 300_000.0;
-      default:      watchdog_ns = 200_000.0;
+      "workload":   watchdog_cycles = 225_000;
+      "multiword":  watchdog_cycles = 337_500;
+      default:      watchdog_cycles = 225_000;
     endcase
 
     case (test_name)
@@ -2142,6 +2224,7 @@ module range_indexer_tb;
       fail($sformatf("%0d events still in flight at the end", inflight.size()));
     note($sformatf("%s: %0d events, %0d beats, %0d core cycles", test_name, completed_events,
                    beats_seen, core_cycle));
+    report_clocks();
     if (!failed)
       $display("BENCH PASS");
     $finish;

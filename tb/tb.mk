@@ -8,10 +8,14 @@ TB_BUILD   ?= build/tb
 PYTHON     ?= python3
 TB_TOP      = range_indexer_tb
 TB_FILES    = tb/indexer_tb_pkg.sv tb/range_indexer_tb.sv
-TB_PERIOD   = 0.889
 TB_THREADS ?= 3
 TB_RTL      = $(wildcard rtl/macros/*.v rtl/common/*.sv rtl/bank/*.sv rtl/top/*.sv)
 TB_BINARY   = $(TB_BUILD)/verilator/$(TB_TOP)
+
+# The core clock period follows the speed grade, which the top Makefile
+# gives as CORE_PERIOD_PS.
+CORE_PERIOD_PS ?= 889
+TB_PERIOD      := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
 
 # The bank's own bench, an extra bench of the bank's sign-off
 BANK_TB_TOP    = lookup_bank_tb
@@ -27,9 +31,9 @@ tb_args         = $(if $(filter seed%,$(1)),+test=random +seed=$(patsubst seed%,
 tb_binary       = $(if $(filter bank%,$(1)),$(BANK_TB_BINARY),$(TB_BINARY))
 
 XCHECK_TOP      = range_indexer_xcheck
-XCHECK_FILES    = tb/xcheck.sv
+XCHECK_FILES    = tb/indexer_tb_pkg.sv tb/xcheck.sv
 
-.PHONY: tb tb-build tb-cases tb-cases-check tb-four-state tb-xcheck tb-xcheck-bad \
+.PHONY: tb tb-build tb-period-bad tb-cases tb-cases-check tb-four-state tb-xcheck tb-xcheck-bad \
         $(TB_RUNS:%=tb-%) $(BANK_TB_RUNS:%=tb-%) $(TB_RUNS:%=tb-four-state-%)
 
 # -----------------------------------------------------------------------------
@@ -56,7 +60,7 @@ define tb_run
 start=$$(date +%s%N); \
 $(call tb_binary,$(1)) $(call tb_args,$(1)) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/logs/$(1).log 2>&1; \
 milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-grep -E "^(FIGURE|BENCH FAIL)" $(TB_BUILD)/logs/$(1).log; \
+grep -E "^(FIGURE|BENCH FAIL|note: crossing phases)" $(TB_BUILD)/logs/$(1).log; \
 if [ "$$(grep -v "^- " $(TB_BUILD)/logs/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
     printf "%-12s pass  %6d ms\n" $(1) $$milliseconds; \
 else \
@@ -76,6 +80,14 @@ $(BANK_TB_RUNS:%=tb-%): tb-%: $(BANK_TB_BINARY)
 tb: $(TB_BINARY) $(BANK_TB_BINARY)
 	@mkdir -p $(TB_BUILD)/logs
 	@failed=0; $(foreach run,$(TB_RUNS) $(BANK_TB_RUNS),$(call tb_run,$(run));) exit $$failed
+
+# The period check must fail when the generator makes the core clock 1 ps
+# longer than +period_ns.
+tb-period-bad: $(TB_BINARY)
+	@mkdir -p $(TB_BUILD)/logs
+	@$(TB_BINARY) +test=mgmt_reset +period_ns=$(TB_PERIOD) +clock_error_ps=1 > $(TB_BUILD)/logs/period_bad.log 2>&1; \
+	grep "^BENCH" $(TB_BUILD)/logs/period_bad.log; \
+	grep -q "^BENCH FAIL core_clk period measured as" $(TB_BUILD)/logs/period_bad.log
 
 # -----------------------------------------------------------------------------
 # Four-state simulator
@@ -104,7 +116,7 @@ tb-four-state: $(TB_BUILD)/files.f
 
 # No control output of the top is unknown after reset.
 define xcheck_run
-$(call four_state_sim,$(1),$(XCHECK_TOP),1,$(XCHECK_FILES)) > $(2) 2>&1; \
+$(call four_state_sim,$(1),$(XCHECK_TOP),1,$(XCHECK_FILES) +period_ns=$(TB_PERIOD)) > $(2) 2>&1; \
 status=$$?; tail -n 3 $(2); \
 [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ]
 endef

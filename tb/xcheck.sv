@@ -7,9 +7,12 @@ module range_indexer_xcheck;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int RESET_EDGES = 4;
+  import indexer_tb_pkg::*;
 
-  logic         core_clk      = 1'b0;
+  localparam int     RESET_EDGES     = 4;
+  localparam longint WATCHDOG_CYCLES = 22_500;
+
+  wire          core_clk;
   logic         mgmt_clk      = 1'b0;
   logic         core_rst_n    = 1'b0;
   logic         mgmt_rst_n    = 1'b0;
@@ -37,7 +40,7 @@ module range_indexer_xcheck;
 
   range_indexer dut (.*);
 
-  always #0.4445 core_clk = ~core_clk;
+  indexer_tb_clock core_clock (.clk(core_clk));
 
   always #2.5 mgmt_clk = ~mgmt_clk;
 
@@ -136,10 +139,18 @@ module range_indexer_xcheck;
     $finish;
   end
 
+  // The limit is counted in core cycles, but kept in time so that it also
+  // ends a run whose clock has stopped.
   initial begin
-    #20000;
-    $error("BENCH FAIL watchdog expired");
-    $finish;
+    real period;
+    period = run_period_ns();
+    forever begin
+      #1000;
+      if ($realtime > WATCHDOG_CYCLES * period) begin
+        $error("BENCH FAIL watchdog expired");
+        $finish;
+      end
+    end
   end
 
 endmodule
