@@ -47,17 +47,17 @@ include eco/eco.mk
 SIGNOFF_LEVELS = lookup_bank range_indexer
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: $(SIGNOFF_LEVELS:%=%-function) $(SIGNOFF_LEVELS:%=%-early) grade-design
+.PHONY: $(SIGNOFF_LEVELS:%=%-function) $(SIGNOFF_LEVELS:%=%-early) grade-bench
 $(SIGNOFF_LEVELS:%=%-function): %-function:
 	$(SIGNOFF) run signoff/$*$(GRADE_SUFFIX).toml --only $(FUNCTION_CHECKS) -j $(JOBS) \
 	    --out $(BUILD_DIR)/signoff/$*.function
 
-# The lock and design checks of a grade's configurations. The function runs
-# of the 1.125 GHz grade cover the benches, which every grade shares.
-grade-design:
+# The lock and design checks of a grade's configurations, and every bench
+# run at the grade's period
+grade-bench:
 	@for level in $(SIGNOFF_LEVELS); do \
-	    $(SIGNOFF) run signoff/$${level}$(GRADE_SUFFIX).toml --only lock,design \
-	        --out $(BUILD_DIR)/signoff/$$level.design || exit 1; \
+	    $(SIGNOFF) run signoff/$${level}$(GRADE_SUFFIX).toml --only lock,design,bench -j $(JOBS) \
+	        --out $(BUILD_DIR)/signoff/$$level.bench || exit 1; \
 	done
 
 # -----------------------------------------------------------------------------

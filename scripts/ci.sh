@@ -64,7 +64,6 @@ fi
     step top_early         signoff run signoff/range_indexer.toml -j 4 \
                                --early "$BUILD_DIR/range_indexer/1_synth.v" \
                                --out "$BUILD_DIR/signoff/range_indexer.early"
-    step grade_design      make GRADE=1250 grade-design
     step grade_bank_place  make GRADE=1250 lookup_bank-place TOOL_THREADS=$JOBS
     step grade_bank_early  signoff run signoff/lookup_bank_1250.toml -j 4 \
                                --early "$BUILD_DIR/grade_1250/lookup_bank/3_3_place.def" \
@@ -82,6 +81,7 @@ layout=$!
 # -----------------------------------------------------------------------------
 step top_function   make range_indexer-function JOBS=6
 step bank_function  make lookup_bank-function JOBS=6
+step grade_bench    make GRADE=1250 grade-bench JOBS=6
 
 wait $layout
 read -r layout_passed layout_failed layout_failures < "$LOGS/layout.count"

@@ -2,7 +2,7 @@
 # lookup_bank_1250.toml  Sign-off of the lookup bank partition, 1.25 GHz grade
 # =============================================================================
 include = ["signoff/lookup_bank_1250.limits.toml", "signoff/parts/lookup_bank.toml"]
-design  = "designs/lookup_bank.json"
+design  = "designs/lookup_bank_1250.json"
 
 [files]
 synth = "build/grade_1250/lookup_bank/1_synth.v"

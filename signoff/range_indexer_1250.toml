@@ -2,7 +2,7 @@
 # range_indexer_1250.toml  Sign-off of the indexer top level, 1.25 GHz grade
 # =============================================================================
 include = ["signoff/range_indexer_1250.limits.toml", "signoff/parts/range_indexer.toml"]
-design  = "designs/range_indexer.json"
+design  = "designs/range_indexer_1250.json"
 
 [files]
 synth = "build/grade_1250/range_indexer/1_synth.v"
