@@ -66,7 +66,7 @@ grade-bench:
 # The top's grid stage writes the bumps' feed points and the landings of its
 # via stacks on the bank. The sign-off configurations hold copies of them.
 FEED_POINTS = parts/lookup_bank:bank_sources parts/range_indexer:feed_points \
-              lookup_bank_eco:bank_sources range_indexer_eco:feed_points
+              parts/lookup_bank_eco:bank_sources parts/range_indexer_eco:feed_points
 feed_point_source = "the top's power grid stage"
 
 .PHONY: power-sources power-sources-check
@@ -99,41 +99,38 @@ lookup_bank_eco-signoff: lookup_bank_eco-gds lookup_bank_eco-views power-sources
 range_indexer_eco-signoff: range_indexer_eco-gds power-sources-check
 $(SIGNOFF_LEVELS:%=%-signoff) $(SIGNOFF_ECO_LEVELS:%=%-signoff): %-signoff:
 	@mkdir -p $(BUILD_DIR)/signoff
-	@echo "signoff    $*"
-	@$(SIGNOFF) run signoff/$*$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --record > $(BUILD_DIR)/signoff/$*.log 2>&1; \
+	@echo "signoff    $(call grade_config,$(GRADE),$*)"
+	@$(SIGNOFF) run signoff/$(call grade_config,$(GRADE),$*).toml -j $(SIGNOFF_JOBS) --record > $(BUILD_DIR)/signoff/$*.log 2>&1; \
 	    echo $$? > $(BUILD_DIR)/signoff/$*.status; tail -n 1 $(BUILD_DIR)/signoff/$*.log
 
-# The project's own measurements of what the command does not judge. The
-# ECO revision is signed off at 1.125 GHz alone. The power stand-in takes the
-# place of the command's power and drop checks at a grade whose period the
-# locked testbench does not run, and runs at 1.125 GHz beside the command's.
+# The project's own measurements of what the command does not judge, the
+# same at each grade and for both revisions
 SIGNOFF_MEASURES = lookup_bank-figures range_indexer-figures \
                    lookup_bank-scan-flush range_indexer-scan-flush \
                    lookup_bank-clock-report range_indexer-clock-report \
-                   flat-timing tb-xcheck handoff power-standin
-SIGNOFF_MEASURES_1125 = $(SIGNOFF_MEASURES) eco-measures
-SIGNOFF_MEASURES_1250 = $(SIGNOFF_MEASURES)
-SIGNOFF_HANDOFF_1125  = lookup_bank range_indexer lookup_bank_eco range_indexer_eco
-SIGNOFF_HANDOFF_1250  = lookup_bank range_indexer
+                   flat-timing tb-xcheck handoff eco-measures power-standin
+SIGNOFF_HANDOFF  = lookup_bank range_indexer lookup_bank_eco range_indexer_eco
 
 # Configurations in the order they run, as GRADE:LEVEL. At each grade the
 # bank goes before its top, and the ECO revision follows on the base bank's
 # database.
 SIGNOFF_RUNS = 1125:lookup_bank 1250:lookup_bank 1125:range_indexer 1250:range_indexer \
-               1125:lookup_bank_eco 1125:range_indexer_eco
+               1125:lookup_bank_eco 1250:lookup_bank_eco 1125:range_indexer_eco 1250:range_indexer_eco
 SIGNOFF_GRADES = 1125 1250
 
+# A grade's configuration carries its name before the revision's:
+# lookup_bank_1250 and lookup_bank_1250_eco.
 grade_dir = $(if $(filter 1125,$(1)),$(BUILD_ROOT),$(BUILD_ROOT)/grade_$(1))
-grade_config = $(2)$(if $(filter 1125,$(1)),,_$(1))
+grade_config = $(if $(filter 1125,$(1)),$(2),$(if $(filter %_eco,$(2)),$(2:%_eco=%)_$(1)_eco,$(2)_$(1)))
 
 signoff:
 	@for run in $(SIGNOFF_RUNS); do \
 	    $(MAKE) --no-print-directory GRADE=$${run%%:*} $${run#*:}-signoff || exit 1; \
 	done
 	@$(foreach grade,$(SIGNOFF_GRADES), \
-	for measure in $(SIGNOFF_MEASURES_$(grade)); do \
+	for measure in $(SIGNOFF_MEASURES); do \
 	    echo "measure    $(grade) $$measure"; \
-	    $(MAKE) --no-print-directory GRADE=$(grade) HANDOFF_LEVELS="$(SIGNOFF_HANDOFF_$(grade))" $$measure \
+	    $(MAKE) --no-print-directory GRADE=$(grade) HANDOFF_LEVELS="$(SIGNOFF_HANDOFF)" $$measure \
 	        > $(call grade_dir,$(grade))/signoff/$$measure.log 2>&1; \
 	    echo $$? > $(call grade_dir,$(grade))/signoff/$$measure.status; \
 	done;)
@@ -142,7 +139,7 @@ signoff:
 	    printf "%-28s %s\n" $(call grade_config,$(firstword $(subst :, ,$(run))),$(lastword $(subst :, ,$(run)))) "$$(tail -n 1 $$dir/$$level.log)"; \
 	    [ "$$(cat $$dir/$$level.status)" = 0 ] || failed=1;) \
 	$(foreach grade,$(SIGNOFF_GRADES), \
-	for measure in $(SIGNOFF_MEASURES_$(grade)); do \
+	for measure in $(SIGNOFF_MEASURES); do \
 	    dir=$(call grade_dir,$(grade))/signoff; \
 	    if [ "$$(cat $$dir/$$measure.status)" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
 	    printf "%-28s %s, see %s.log\n" "$(grade) $$measure" $$verdict $$dir/$$measure; \

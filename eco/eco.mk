@@ -4,9 +4,13 @@
 
 # The base revision stays as it is. The ECO revision is a copy of its
 # sources with every eco/*.patch applied in name order.
+# The patched copy is the same for every grade and lies in build/eco/src,
+# where the ECO design descriptions name it. Runs on it go to the grade's
+# own folder.
 ECO_BUILD       = $(BUILD_DIR)/eco
-ECO_SRC         = $(ECO_BUILD)/src
-ECO_SIGNOFF     = signoff/lookup_bank_eco.toml
+ECO_SRC_BUILD   = $(BUILD_ROOT)/eco
+ECO_SRC         = $(ECO_SRC_BUILD)/src
+ECO_SIGNOFF     = signoff/lookup_bank$(GRADE_SUFFIX)_eco.toml
 ECO_PATCHES     = $(sort $(wildcard eco/*.patch))
 ECO_COPY_DIRS   = rtl tb tests model
 ECO_COPY_FILES := $(shell find $(ECO_COPY_DIRS) -type f ! -name '*.pyc' ! -path '*/__pycache__/*' | LC_ALL=C sort)
@@ -18,13 +22,13 @@ ECO_COPY_FILES := $(shell find $(ECO_COPY_DIRS) -type f ! -name '*.pyc' ! -path 
 # -----------------------------------------------------------------------------
 # The stamp holds the hashes of every base file and patch, so the copy is
 # made again when a content changes, whatever the dates.
-$(ECO_BUILD)/src.stamp: FORCE
+$(ECO_SRC_BUILD)/src.stamp: FORCE
 	@STAMP_SETTINGS='$(ECO_COPY_DIRS) $(ECO_PATCHES)' $(STAMP) $@ $(ECO_COPY_FILES) $(ECO_PATCHES)
 
 # A patch must apply exactly, so one that has drifted from its base fails
 # here rather than landing with fuzz. The copy is built beside the old one
 # and swapped in whole, so a reader never sees it half patched.
-$(ECO_SRC)/patched: $(ECO_BUILD)/src.stamp
+$(ECO_SRC)/patched: $(ECO_SRC_BUILD)/src.stamp
 	@echo "eco        copy and patch $(ECO_PATCHES)"
 	@rm -rf $(ECO_SRC).new
 	@mkdir -p $(ECO_SRC).new
@@ -50,13 +54,13 @@ eco-lint: eco-rtl
 
 # The copy's own testbench makefile, with its runs written to the ECO build
 eco-tb: eco-rtl
-	$(MAKE) -C $(ECO_SRC) -I $(CURDIR) -f tb/tb.mk TB_BUILD=$(abspath $(ECO_BUILD))/tb \
+	$(MAKE) -C $(ECO_SRC) -I $(CURDIR) -f tb/tb.mk CORE_PERIOD_PS=$(CORE_PERIOD_PS) TB_BUILD=$(abspath $(ECO_BUILD))/tb \
 	    $(if $(ECO_TB_RUNS),$(ECO_TB_RUNS:%=tb-%),tb)
 
 # The forced-cycle bench built on the base bank, whose lookups starve an
 # update, must fail its bound check.
 eco-tb-base: eco-rtl
-	$(MAKE) -C $(ECO_SRC) -I $(CURDIR) -f tb/tb.mk TB_BUILD=$(abspath $(ECO_BUILD))/tb_base \
+	$(MAKE) -C $(ECO_SRC) -I $(CURDIR) -f tb/tb.mk CORE_PERIOD_PS=$(CORE_PERIOD_PS) TB_BUILD=$(abspath $(ECO_BUILD))/tb_base \
 	    FORCED_TB_RTL="$(abspath $(wildcard rtl/macros/*.v rtl/common/*.sv rtl/bank/*.sv))" tb-forced-base
 
 # The model runs start their verifiers by a relative path, so their folder

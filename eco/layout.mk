@@ -12,7 +12,7 @@ ECO_BASE_DIR = $(BUILD_DIR)/lookup_bank
 ECO_BASE     = $(ECO_BASE_DIR)/6_final
 
 # Patched copy of the sources, and the target of eco/eco.mk that makes it
-ECO_RTL_DIR    ?= $(BUILD_DIR)/eco/src
+ECO_RTL_DIR    ?= $(ECO_SRC)
 ECO_RTL_TARGET ?= eco-rtl
 
 .PHONY: lookup_bank_eco-synth lookup_bank_eco-final lookup_bank_eco-gds lookup_bank_eco-views \

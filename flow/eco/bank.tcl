@@ -414,6 +414,8 @@ unset_dont_touch [get_cells [lmap inst $added { $inst getName }]]
 unset_dont_touch [get_nets $new_nets]
 
 estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} \
+    > [flow_setting FLOW_REPORTS]/eco_placed_paths.txt
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_gate_cloning -skip_remap \
     -skip_placing_again
