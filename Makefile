@@ -37,7 +37,6 @@ include eco/top.mk
 include flow/handoff.mk
 include dft/dft.mk
 include tb/tb.mk
-include flow/power.mk
 include model/model.mk
 include eco/eco.mk
 
@@ -108,7 +107,7 @@ $(SIGNOFF_LEVELS:%=%-signoff) $(SIGNOFF_ECO_LEVELS:%=%-signoff): %-signoff:
 SIGNOFF_MEASURES = lookup_bank-figures range_indexer-figures \
                    lookup_bank-scan-flush range_indexer-scan-flush \
                    lookup_bank-clock-report range_indexer-clock-report \
-                   flat-timing tb-xcheck handoff eco-measures power-standin
+                   flat-timing tb-xcheck handoff eco-measures power-groups
 SIGNOFF_HANDOFF  = lookup_bank range_indexer lookup_bank_eco range_indexer_eco
 
 # Configurations in the order they run, as GRADE:LEVEL. At each grade the
@@ -144,6 +143,34 @@ signoff:
 	    if [ "$$(cat $$dir/$$measure.status)" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
 	    printf "%-28s %s, see %s.log\n" "$(grade) $$measure" $$verdict $$dir/$$measure; \
 	done;) exit $${failed:-0}
+
+# -----------------------------------------------------------------------------
+# Power by group
+# -----------------------------------------------------------------------------
+# Clock network, registers, combinational cells and macros of each sign-off
+# run of the grade, summed against the run's own total. The bad case must
+# fail: the bank's run with its instance list cut short.
+POWER_GROUP_LEVELS = lookup_bank range_indexer lookup_bank_eco range_indexer_eco
+POWER_GROUP_BAD    = $(BUILD_DIR)/power_groups/bad
+
+.PHONY: power-groups power-groups-bad
+power-groups:
+	@mkdir -p $(BUILD_DIR)/power_groups
+	@$(foreach level,$(POWER_GROUP_LEVELS), \
+	    $(PYTHON) scripts/power_groups.py build/signoff/$(call grade_config,$(GRADE),$(level)) \
+	        > $(BUILD_DIR)/power_groups/$(level).txt || { cat $(BUILD_DIR)/power_groups/$(level).txt; exit 1; }; \
+	    cat $(BUILD_DIR)/power_groups/$(level).txt;)
+
+power-groups-bad:
+	@rm -rf $(POWER_GROUP_BAD) && mkdir -p $(POWER_GROUP_BAD)/run/power
+	@run=build/signoff/$(call grade_config,$(GRADE),lookup_bank); \
+	    cp $$run/report.json $(POWER_GROUP_BAD)/run/ && cp $$run/power/clocks.log $(POWER_GROUP_BAD)/run/power/ && \
+	    head -c 9000000 $$run/power/instances.tsv > $(POWER_GROUP_BAD)/run/power/instances.tsv
+	@$(PYTHON) scripts/power_groups.py $(POWER_GROUP_BAD)/run \
+	    --config signoff/$(call grade_config,$(GRADE),lookup_bank).toml > $(POWER_GROUP_BAD)/cut.log 2>&1; \
+	    status=$$?; tail -n 1 $(POWER_GROUP_BAD)/cut.log; \
+	    if [ $$status -ne 2 ]; then echo "power-groups-bad: the cut list gave exit $$status, not 2"; exit 1; fi; \
+	    echo "power-groups-bad: the cut list fails as it must (exit 2)"
 
 # -----------------------------------------------------------------------------
 # Continuous integration
