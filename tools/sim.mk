@@ -8,9 +8,3 @@ SIM_THREADS ?= 3
 # $(call four_state_sim,FILE_LIST,TOP,SEED,PLUSARGS)
 four_state_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
                  --timescale 1ns/1ps $(4)
-
-# $(call netlist_sim,FILE_LIST,TOPS,THREADS,PLUSARGS)
-# A layout netlist starts from X with the zero-delay cell models, so the
-# specify blocks stay off.
-netlist_sim = $(SIM_TOOL) sim -f $(1) $(foreach top,$(2),--top $(top)) --seed 1 --threads $(3) \
-              --build-threads $(3) --timescale 1ns/1ps -nospecify $(4)

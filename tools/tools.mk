@@ -24,10 +24,6 @@ SYNTH_THREADS  = $(TOOL_THREADS)
 LAYOUT_RUN     = $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 LAYOUT_HOOKS   = tools/layout_hooks.tcl
 
-# $(call layout_run_threads,THREADS): a session with its own thread count,
-# for reports whose settings must not reach the layout stamps
-layout_run_threads = $(LAYOUT_TOOL) -no_init -no_splash -threads $(1) -exit
-
 # -----------------------------------------------------------------------------
 # Versions
 # -----------------------------------------------------------------------------
