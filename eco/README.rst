@@ -62,3 +62,29 @@ listed below.
 The layout of the revision is a script on the routed base bank, and
 ``designs/lookup_bank_eco.json`` names the patched copy for the sign-off
 command.
+
+3 Speed grades
+==============
+
+Both speed grades have the ECO revision, built from the same patches and the
+same stage script (``flow/eco/bank.tcl``) on each grade's routed base bank.
+The script finds every object by query and takes its SLVT swaps from the
+paths of the database it is given, so the grade needs no list of its own.
+The configurations of each grade are listed below.
+
+.. table:: ECO configurations by grade
+
+   =========== ============================ ================================
+   Grade       Bank                         Top
+   =========== ============================ ================================
+   1.125 GHz   ``lookup_bank_eco``          ``range_indexer_eco``
+   1.25 GHz    ``lookup_bank_1250_eco``     ``range_indexer_1250_eco``
+   =========== ============================ ================================
+
+``make GRADE=1250`` builds the grade's revision in ``build/grade_1250/``
+with the same targets (``lookup_bank_eco-gds``, ``eco-changes``,
+``lookup_bank_eco-equiv``, ``eco-measures``). The patched copy of the
+sources is shared by both grades and stays in ``build/eco/src/``. The
+``[frozen]`` table of each grade names the base gates that its own synthesis
+gave to the old hold register inputs, which the ECO removes: six at
+1.125 GHz and eleven at 1.25 GHz.
