@@ -52,16 +52,17 @@ puts "eco: [llength $buffered] input ports given a buffer"
 # Shift-mode hold. The flow's constraints hold scan_mode low, so the paths
 # from the scan inputs through their gates, which only shift times, get no
 # hold repair before this point (one missed by 11.5 ps at FF). Each such end
-# that misses the margin gets buffers in front of it. A general hold repair
-# under these constraints also padded functional paths and cost 42 ps of
-# setup on hit_credit.
+# that misses the shift margin gets buffers in front of it. A general hold
+# repair under these constraints also padded functional paths and cost 42 ps
+# of setup on hit_credit.
 if {[info exists ::eco_shift_sdc]} {
     flow_read_sdc $::eco_shift_sdc
     set_propagated_clock [all_clocks]
+    set shift_margin [expr {[info exists ::eco_shift_margin] ? $::eco_shift_margin : $margin}]
     set padded 0
     foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
         set name [get_full_name $pin]
-        for {set step 0} {$step < 6 && [get_property [get_pins $name] slack_min] < $margin} {incr step} {
+        for {set step 0} {$step < 6 && [get_property [get_pins $name] slack_min] < $shift_margin} {incr step} {
             set net [get_full_name [get_nets -of_objects [get_pins $name]]]
             lappend touched $net
             insert_buffer -buffer_cell $::port_buffer_cell -load_pins [list $name] \

@@ -21,3 +21,9 @@ set ::port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Shift-mode constraints for the ECO stage's hold repair of the scan paths
 set ::eco_shift_sdc constraints/range_indexer_shift.sdc
+
+# The scan inputs' buffers stand at their pins and drive the long wires to
+# the top's chain gates, so these ends keep 10 ps in shift. Sign-off read
+# scan_in[33] 2.3 ps below the extraction here (4.2 against 6.5 ps at FF),
+# and shift setup has the whole 5 ns budget to spare.
+set ::eco_shift_margin 10
