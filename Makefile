@@ -80,23 +80,28 @@ power-sources power-sources-check: $(BUILD_DIR)/range_indexer/2_2_pdn.odb
 # Sign-off
 # -----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, the sign-off command on each and
-# the project's own measurements. The bank runs first, since the top's levels
-# check reads its verdict. A failing run or measure does not stop the
-# others: the verdicts of all of them are printed, and the target fails if
-# any failed, as it does while a row stands in signoff/pending.
+# the project's own measurements. The layouts of every configuration are
+# built first, one at a time. The sign-off runs then follow one another, the
+# bank ahead of its top, whose levels check reads its verdict, while the
+# measures run beside them, since both only read the layouts. Power by group
+# reads the sign-off runs, so it runs last. A failing run or measure does
+# not stop the others: the verdicts of all of them are printed with the
+# run's time, and the target fails if any failed, as it does while a row
+# stands in signoff/pending.
 SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff $(SIGNOFF_LEVELS:%=%-signoff) signoff-table
+.PHONY: signoff signoff-inputs signoff-runs signoff-measures signoff-summary
 # The command records its main figures in runs/signoff.csv, which is
 # committed with the change that moved them.
 SIGNOFF_ECO_LEVELS = lookup_bank_eco range_indexer_eco
-.PHONY: $(SIGNOFF_ECO_LEVELS:%=%-signoff)
+SIGNOFF_TARGETS    = $(foreach level,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS),$(level)-signoff $(level)-signoff-inputs)
+.PHONY: $(SIGNOFF_TARGETS)
 
-lookup_bank-signoff: lookup_bank-gds power-sources-check
-range_indexer-signoff: range_indexer-gds lookup_bank-views power-sources-check
-lookup_bank_eco-signoff: lookup_bank_eco-gds lookup_bank_eco-views power-sources-check
-range_indexer_eco-signoff: range_indexer_eco-gds power-sources-check
-$(SIGNOFF_LEVELS:%=%-signoff) $(SIGNOFF_ECO_LEVELS:%=%-signoff): %-signoff:
+lookup_bank-signoff-inputs: lookup_bank-gds power-sources-check
+range_indexer-signoff-inputs: range_indexer-gds lookup_bank-views power-sources-check
+lookup_bank_eco-signoff-inputs: lookup_bank_eco-gds lookup_bank_eco-views power-sources-check
+range_indexer_eco-signoff-inputs: range_indexer_eco-gds power-sources-check
+$(SIGNOFF_LEVELS:%=%-signoff) $(SIGNOFF_ECO_LEVELS:%=%-signoff): %-signoff: %-signoff-inputs
 	@mkdir -p $(BUILD_DIR)/signoff
 	@echo "signoff    $(call grade_config,$(GRADE),$*)"
 	@$(SIGNOFF) run signoff/$(call grade_config,$(GRADE),$*).toml -j $(SIGNOFF_JOBS) --record > $(BUILD_DIR)/signoff/$*.log 2>&1; \
@@ -107,7 +112,8 @@ $(SIGNOFF_LEVELS:%=%-signoff) $(SIGNOFF_ECO_LEVELS:%=%-signoff): %-signoff:
 SIGNOFF_MEASURES = lookup_bank-figures range_indexer-figures \
                    lookup_bank-scan-flush range_indexer-scan-flush \
                    lookup_bank-clock-report range_indexer-clock-report \
-                   flat-timing tb-xcheck handoff eco-measures power-groups
+                   flat-timing tb-xcheck handoff eco-measures
+SIGNOFF_LAST     = power-groups
 SIGNOFF_HANDOFF  = lookup_bank range_indexer lookup_bank_eco range_indexer_eco
 
 # Configurations in the order they run, as GRADE:LEVEL. At each grade the
@@ -116,33 +122,57 @@ SIGNOFF_HANDOFF  = lookup_bank range_indexer lookup_bank_eco range_indexer_eco
 SIGNOFF_RUNS = 1125:lookup_bank 1250:lookup_bank 1125:range_indexer 1250:range_indexer \
                1125:lookup_bank_eco 1250:lookup_bank_eco 1125:range_indexer_eco 1250:range_indexer_eco
 SIGNOFF_GRADES = 1125 1250
+SIGNOFF_CLOCK  = $(BUILD_ROOT)/signoff/start_time
 
 # A grade's configuration carries its name before the revision's:
 # lookup_bank_1250 and lookup_bank_1250_eco.
 grade_dir = $(if $(filter 1125,$(1)),$(BUILD_ROOT),$(BUILD_ROOT)/grade_$(1))
 grade_config = $(if $(filter 1125,$(1)),$(2),$(if $(filter %_eco,$(2)),$(2:%_eco=%)_$(1)_eco,$(2)_$(1)))
 
+# $(call signoff_measure,GRADE,MEASURES)
+define signoff_measure
+mkdir -p $(call grade_dir,$(1))/signoff; \
+for measure in $(2); do \
+    echo "measure    $(1) $$measure"; \
+    $(MAKE) --no-print-directory GRADE=$(1) HANDOFF_LEVELS="$(SIGNOFF_HANDOFF)" $$measure \
+        > $(call grade_dir,$(1))/signoff/$$measure.log 2>&1; \
+    echo $$? > $(call grade_dir,$(1))/signoff/$$measure.status; \
+done;
+endef
+
 signoff:
+	@mkdir -p $(BUILD_ROOT)/signoff && date +%s > $(SIGNOFF_CLOCK)
+	@$(MAKE) --no-print-directory signoff-inputs
+	@$(MAKE) --no-print-directory -j 2 signoff-runs signoff-measures
+	@$(foreach grade,$(SIGNOFF_GRADES),$(call signoff_measure,$(grade),$(SIGNOFF_LAST)))
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-inputs:
+	@for run in $(SIGNOFF_RUNS); do \
+	    $(MAKE) --no-print-directory GRADE=$${run%%:*} $${run#*:}-signoff-inputs || exit 1; \
+	done
+
+signoff-runs:
 	@for run in $(SIGNOFF_RUNS); do \
 	    $(MAKE) --no-print-directory GRADE=$${run%%:*} $${run#*:}-signoff || exit 1; \
 	done
-	@$(foreach grade,$(SIGNOFF_GRADES), \
-	for measure in $(SIGNOFF_MEASURES); do \
-	    echo "measure    $(grade) $$measure"; \
-	    $(MAKE) --no-print-directory GRADE=$(grade) HANDOFF_LEVELS="$(SIGNOFF_HANDOFF)" $$measure \
-	        > $(call grade_dir,$(grade))/signoff/$$measure.log 2>&1; \
-	    echo $$? > $(call grade_dir,$(grade))/signoff/$$measure.status; \
-	done;)
+
+signoff-measures:
+	@$(foreach grade,$(SIGNOFF_GRADES),$(call signoff_measure,$(grade),$(SIGNOFF_MEASURES)))
+
+signoff-summary:
 	@echo; $(foreach run,$(SIGNOFF_RUNS), \
 	    dir=$(call grade_dir,$(firstword $(subst :, ,$(run))))/signoff; level=$(lastword $(subst :, ,$(run))); \
 	    printf "%-28s %s\n" $(call grade_config,$(firstword $(subst :, ,$(run))),$(lastword $(subst :, ,$(run)))) "$$(tail -n 1 $$dir/$$level.log)"; \
 	    [ "$$(cat $$dir/$$level.status)" = 0 ] || failed=1;) \
 	$(foreach grade,$(SIGNOFF_GRADES), \
-	for measure in $(SIGNOFF_MEASURES); do \
+	for measure in $(SIGNOFF_MEASURES) $(SIGNOFF_LAST); do \
 	    dir=$(call grade_dir,$(grade))/signoff; \
 	    if [ "$$(cat $$dir/$$measure.status)" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
 	    printf "%-28s %s, see %s.log\n" "$(grade) $$measure" $$verdict $$dir/$$measure; \
-	done;) exit $${failed:-0}
+	done;) \
+	[ -f $(SIGNOFF_CLOCK) ] && echo "make signoff took $$(( ($$(date +%s) - $$(cat $(SIGNOFF_CLOCK))) / 60 )) minutes"; \
+	if [ -n "$${failed:-}" ]; then echo "make signoff: FAIL"; exit 1; fi; echo "make signoff: PASS"
 
 # -----------------------------------------------------------------------------
 # Power by group

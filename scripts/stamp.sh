@@ -18,10 +18,10 @@ mkdir -p "$(dirname "$stamp")"
         fi
         sha256sum "$file"
     done
-} > "$stamp.new"
+} > "$stamp.new.$$"
 # An unchanged stamp keeps its date, so make leaves the stage alone.
-if cmp -s "$stamp.new" "$stamp"; then
-    rm -f "$stamp.new"
+if cmp -s "$stamp.new.$$" "$stamp"; then
+    rm -f "$stamp.new.$$"
 else
-    mv -f "$stamp.new" "$stamp"
+    mv -f "$stamp.new.$$" "$stamp"
 fi
