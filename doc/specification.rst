@@ -549,12 +549,18 @@ remaining differences, measured on both levels of release 1.0:
   top's longest paths (bank 7 to the west band), and up to 6 ps on others.
 
 Hold is therefore repaired to 8 ps on the global routes and to 6 ps on the
-routed wires, 1 ps above the release target of 5 ps. Setup is repaired to
+routed wires, 1 ps above the release target of 5 ps. The repair on the
+routed wires pads only the ends that miss that margin, because padding the
+ends that meet it turned a port buffer into a delay cell on the top's
+credit input (34 ps at SS). Setup is repaired to
 10 ps on the global routes and 5 ps on the routed wires. The scan inputs of
 adjacent flops meet hold by 10 to 14 ps unpadded, so they need no cell at
 these margins. A chain that crosses from one clock gate's flops to another's
 can meet a branch that is tens of ps later, so the top's chains take the
-flops of one gate together and cross between gates once for each gate.
+flops of one gate together and cross between gates once for each gate. The
+top's scan inputs are buffered at their pins and drive up to 125 um of wire
+to their chain gates. Sign-off read such an end 2.3 ps below the flow's
+extraction in shift at FF, so these ends keep 10 ps of hold in shift.
 
 9.2 Long wires
 --------------
@@ -595,6 +601,15 @@ The 1.25 GHz grade is built from the same RTL and flow at a core period of
 budget of section 9 follows from it by the same shares, while the setup
 uncertainty (27 ps), the OCV, the management clock and the register port's
 2.5 ns stay as they are.
+
+The testbench takes the core period from ``+period_ns``, so each grade's
+benches, coverage, mutants and power workload run at the grade's own period,
+and every figure counted in cycles is the same at both. The testbench runs
+the management clock at 5.001 ns, 200 ppm off its nominal 5 ns, as two
+free-running oscillators would be. At 800 ps and exactly 5 ns the two clocks
+would meet every 20 ns, and the register port's and the resets' crossings
+would see four phases. At 5.001 ns their edges step through every
+picosecond of either core period.
 
 Each bank port keeps 65% of the period outside the bank, 520 ps, which
 leaves the bank 800 - 520 - 27 = 253 ps. An output needs a flop's
@@ -890,7 +905,11 @@ clock, as the hold registers have, so they join existing leaves of the
 ungated core clock and an existing scan chain without a new clock gate.
 Macros, pins and the clock tree are unchanged. The ECO is applied as a script
 on the routed bank within 300 added or moved cells, and its count against
-the base database is reported with that step.
+the base database is reported with that step. Both speed grades carry the
+revision, from the same patch and script on each grade's routed bank. At
+800 ps the new gates in front of the hold registers need larger drives and
+more base cells in SLVT than at 889 ps (48 cells added and 41 swapped,
+against 30 and 35), and no cell is moved at either grade.
 
 12.6 Model of the ECO revision
 ------------------------------
