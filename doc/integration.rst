@@ -360,7 +360,9 @@ leaves its last hit within 16 cycles. The rules are given in the section ECO
 revision of the specification (Range-Predicate Indexer: Specification) and
 of the interface datasheet. The ECO bank adds 30 cells to the base bank's
 routed layout (run 53), and its timing differs by a few ps (hold +6.7 ps
-against +6.9 ps at FF, setup +30.5 ps at SS in both). The top's layout is the same in both revisions.
+against +6.9 ps at FF, setup +30.5 ps at SS in both). At 1.25 GHz the ECO
+bank adds 48 cells (run 84), with setup +22.3 ps and hold +10.7 ps. The top's
+layout is the same in both revisions.
 
 The ECO revision's views come from the same rules under the level names
 ``lookup_bank_eco`` and ``range_indexer_eco``, with
@@ -371,36 +373,33 @@ cells, macros and modules keep the names ``lookup_bank`` and
 12 Speed grades
 ===============
 
-The block comes in two speed grades of the base revision, at a core period
-of 889 ps (1.125 GHz) and 800 ps (1.25 GHz). Both have the same RTL,
-outlines, pins, layers and port protocols, and the same behaviour at every
-port, cycle for cycle, so that one replaces the other in the chip with no
-change but the core clock. Only the port budgets that follow from the period
-differ (section 5). The views of the 1.25 GHz grade are written by
-``make GRADE=1250 handoff HANDOFF_LEVELS="lookup_bank range_indexer"`` into
+The block comes in two speed grades, at a core period of 889 ps (1.125 GHz)
+and 800 ps (1.25 GHz), each in the base and the ECO revision. Both grades
+have the same RTL, outlines, pins, layers and port protocols, and the same
+behaviour at every port, cycle for cycle, so that one replaces the other in
+the chip with no change but the core clock. Only the port budgets that
+follow from the period differ (section 5). The views of the 1.25 GHz grade
+are written by ``make GRADE=1250 handoff HANDOFF_LEVELS="lookup_bank
+range_indexer lookup_bank_eco range_indexer_eco"`` into
 ``build/grade_1250/handoff/LEVEL/``, under the same level, cell and module
-names. The 1.25 GHz grade has no ECO revision.
+names.
 
-The sign-off figures of both grades in release 2.0 are listed below.
+The sign-off figures of both grades are listed below.
 
 .. table:: Sign-off figures by grade
 
-   ====================== ===================== ===================== ==========
-   Figure                 1.125 GHz             1.25 GHz              Runs
-   ====================== ===================== ===================== ==========
-   Bank setup, hold       +30.1 ps, +8.7 ps     +22.3 ps, +10.8 ps    77, 78
-   Top setup, hold        +10.3 ps, +4.2 ps     +7.7 ps, +8.8 ps      79, 80
-   Port register skew     bank 7.0, top 19.0 ps bank 8.7, top 19.5 ps 77 to 80
-   Bank power             39.41 mW              43.66 mW, stand-in    77
-   Top power              317.70 mW             352.33 mW, stand-in   79
-   Static IR drop         0.47%, 0.98%          0.527%, 0.810%,       77, 79
-                                                stand-in
-   ====================== ===================== ===================== ==========
+   ====================== ========================= ========================= ==============
+   Figure                 1.125 GHz                 1.25 GHz                  Runs
+   ====================== ========================= ========================= ==============
+   Bank setup, hold       +30.1 ps, +8.7 ps         +22.3 ps, +10.8 ps        88, 85
+   ECO bank setup, hold   +30.1 ps, +6.4 ps             +22.3 ps, +10.7 ps        90, 84
+   Top setup, hold        +11.1 ps, +9.6 ps             +20.8 ps, +8.9 ps         89, 86
+   Port register skew     bank 7.0, top 19.1 ps     bank 8.7, top 19.5 ps     88, 89, 85, 86
+   Bank power             39.43 mW                  43.64 mW                  88, 85
+   Top power              317.85 mW                 352.15 mW                 89, 86
+   Static IR drop         0.47%, 0.985%               0.521%, 1.091%            88, 89, 85, 86
+   ====================== ========================= ========================= ==============
 
-The sign-off command judged neither power nor IR drop of the 1.25 GHz grade,
-because the testbench runs the core clock at 889 ps alone. Its figures come
-from the project's stand-in measure (``make GRADE=1250 power-standin``), which
-runs the same workload on the grade's routed netlists and reads its activity
-at 800 ps, cycle for cycle. At 1.125 GHz the same measure gave power within
-0.05% of the sign-off's and the top's drop 0.21 points lower, so the top's
-drop at 1.25 GHz is best taken as about 1.0%, within its 1.4% share.
+The sign-off command judges power and IR drop of both grades on the same
+workload at each grade's own period. Drops are the worse rail of the bank,
+then the top.

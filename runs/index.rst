@@ -114,6 +114,15 @@ Later runs are listed below.
    80  range_indexer release 2.0 run 2, 1.25    sign-off     +7.7    0        +8.8     0        0     19,990    3,405
    81  lookup_bank   release 2.0 run 2, ECO     sign-off     +30.1   0        +6.4     0        0     20,836    4,198
    82  range_indexer release 2.0 run 2, ECO     sign-off     +10.3   0        +4.2     0        0     20,154    3,278
+   83  lookup_bank   2.1, 1.25, rows pending    sign-off     +22.3   0        +10.8    0        0     20,759    4,198
+   84  lookup_bank   2.1, 1.25 ECO revision     sign-off     +22.3   0        +10.7    0        0     20,796    4,203
+   85  lookup_bank   2.1, 1.25 GHz              sign-off     +22.3   0        +10.8    0        0     20,759    4,198
+   86  range_indexer 2.1, 1.25 GHz, mended      sign-off     +20.8   0        +8.9     0        0     19,818    3,395
+   87  range_indexer 2.1, 1.25 ECO revision     sign-off     +20.8   0        +8.9     0        0     19,818    3,395
+   88  lookup_bank   2.1, 1.125 GHz             sign-off     +30.1   0        +8.7     0        0     20,812    4,194
+   89  range_indexer 2.1, 1.125 GHz, mended     sign-off     +11.1   0        +9.6     0        0     20,094    3,275
+   90  lookup_bank   2.1, 1.125 ECO revision    sign-off     +30.1   0        +6.4     0        0     20,836    4,198
+   91  range_indexer 2.1, 1.125 ECO revision    sign-off     +11.1   0        +9.6     0        0     20,094    3,275
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -140,7 +149,9 @@ cannot run at the grade's period. Runs 72 to 76 (power and IR drop of the
 grade, on layouts rebuilt from 306b7f9) and the second release run of
 release 2.0, runs 77 to 82 of commit 397b832, are in `19_grade_power.rst`.
 Runs 75 and 76 are the project's power stand-in, whose figures are in that
-record. Run 62's
+record. Runs 83 to 91 of release 2.1, one whole sign-off of each
+configuration, are in `20_release_2_1.rst`; run 83 failed only on the
+pending rows of the checks that it passed. Run 62's
 setup and hold are the flow's, and its partial sign-off passed slack. A
 "timing" row gives the flow's own extraction at SS and its hold at FF. A "partial" row gives the sign-off command's slack
 from ``--only slack,electrical,clocks`` and the flow's hold at FF.

@@ -25,113 +25,103 @@ in two rows and the merge in the spine between them, is in
 | 1.0 | b6280d2 | Both revisions signed off at both levels at the frozen outlines |
 | 1.1 | be7b837 | Estimates from the extraction rules, no noise cures, hold repair on fresh routes with delay cells, chains by clock gate, the top's tree balanced at SS and FF, threshold swap after routing: the top from 32,281 to 20,195 placed cells, the bank from 52.6% to 51.6% utilization |
 | 2.0 | 397b832 | A 1.25 GHz speed grade of the base revision at the same outlines, pins and behaviour, with its period set once in the constraints; the bank's chains by clock gate; port buffers at their pins; the placer's detoured buffer chains gathered into their fences; the ECO's paths held at their margin by SLVT base cells; a stand-in measure of power and IR drop on the routed layouts (the flow and layouts are those of 09bf14c) |
+| 2.1 (in preparation) | c423b15 | The testbench clocked at the period that it is given, so the sign-off command judges the 1.25 GHz grade's power and IR drop; the grade's ECO revision; the routed repair pads only the hold ends that miss its margin, and the top's scan inputs keep 10 ps of shift hold; power by group; the stand-in measure retired |
 
-The repository holds no tags. Releases 1.0 and 1.1 build from their commits.
-The 1.25 GHz grade has no ECO revision, since the ECO still awaits the
-customer's approval of its update latency.
+The repository holds no tags. Releases 1.0, 1.1 and 2.0 build from their
+commits. Release 2.1's flow and design are those of commit c423b15, and the
+commits after it change documents and records alone. Its release run, one
+`make signoff` of the release commit from a clean checkout, has not been
+made yet, so release 2.1 is not yet released.
 
 ## Status
 
-The figures below come from one `make signoff SIGNOFF_JOBS=14` of commit
-397b832, from a clean checkout with the lock beside it, in which nothing else
-was pulled in while it ran (runs 77 to 82 in `runs/index.rst`). Its flow
-and design are those of commit 09bf14c, whose release run (runs 66 to 71)
-gave the same sign-off figures, and it adds the power stand-in measure.
-The commits after it change documents, records and the text of
-`signoff/pending` only. Only a `SIGNOFF PASS` from the sign-off command counts as signed off.
+The figures below come from whole sign-off runs of each configuration
+(runs 83 to 91 in `runs/index.rst`, record `runs/20_release_2_1.rst`),
+made one at a time in the working build on layouts of the flow of commit
+c423b15. The 1.125 GHz bank layouts are byte for byte those of release 2.0,
+and so are both grades' bank and ECO bank layouts, since the changes of 2.1
+act only on the tops. Only a `SIGNOFF PASS` from the sign-off command counts
+as signed off.
 
-- 1.125 GHz grade, base revision: `SIGNOFF PASS lookup_bank` (run 77, 28
-  passed) and `SIGNOFF PASS range_indexer` (run 79, 29 passed).
-- 1.125 GHz grade, ECO revision: `SIGNOFF PASS lookup_bank_eco` (run 81, 29
-  passed) and `SIGNOFF PASS range_indexer_eco` (run 82, 30 passed).
-- 1.25 GHz grade: `SIGNOFF OPEN lookup_bank_1250` (run 78, 26 passed, power
-  and ir open) and `SIGNOFF OPEN range_indexer_1250` (run 80, 26 passed,
-  power, ir and levels open, the last because the bank is open). Every
-  timing, layout, DRC, LVS, clock, function and lock check of the grade
-  passed. The grade is not signed off. The power and IR checks cannot run,
-  because the locked testbench clocks `core_clk` at a fixed 0.889 ns and
-  fails any other `+period_ns`, so no workload run exists at 800 ps. The five
-  items stand in `signoff/pending`. The project's stand-in measure
-  (`make GRADE=1250 power-standin`) gives the grade's power and static drop
-  on its own routed layouts with the locked workload's activity per cycle:
-  bank 43.66 mW and 0.527%, top 352.33 mW and 0.810%, within 0.6% and 1.4%
-  (`runs/19_grade_power.rst`). It is a measure of the project's, not a
-  sign-off.
-- The measures of `make signoff` (at each grade: figures, scan flush and
-  clock report of both levels, flat timing, four-state check, hand-off views
-  with their check and the power stand-in; at 1.125 GHz also the ECO
-  measures). In the release run all eleven 1.125 GHz measures passed, the
-  ECO measures among them (ECO size, both equivalence proofs, the unchanged
-  ECO top, scan flush, flat timing and the four-state check). The 1.25 GHz
-  measures were still running when these figures were written, so the run's
-  total time and exit status are not given here. The ten 1.25 GHz measures passed in a separate
-  run on the same grade's layouts, rebuilt from commit 306b7f9, whose flow is
-  the release's. The release run of 09bf14c had passed all 19 measures but
-  the stand-in.
-- A first release run of commit 9a5a193 (runs 63 to 65) signed off both
-  1.125 GHz levels and failed at the ECO bank, by 8.6 ps of setup and a stale
-  `[frozen]` entry. Commit 09bf14c mends both, and the release was run again
-  from it.
+- 1.25 GHz grade, base revision: `SIGNOFF PASS lookup_bank_1250` (run 85,
+  28 passed) and `SIGNOFF PASS range_indexer_1250` (run 86, 29 passed), with
+  the command's own power and IR checks on the workload at 800 ps: bank
+  43.64 mW and 0.520% and 0.521% of drop (limit 0.6%), top 352.15 mW and
+  1.079% and 1.091% (limit 1.4%).
+- 1.25 GHz grade, ECO revision: `SIGNOFF PASS lookup_bank_1250_eco` (run 84,
+  29 passed, 48 cells added and none moved) and `SIGNOFF PASS
+  range_indexer_1250_eco` (run 87, 30 passed).
+- 1.125 GHz grade, base revision: `SIGNOFF PASS lookup_bank` (run 88, 28
+  passed) and `SIGNOFF PASS range_indexer` (run 89, 29 passed).
+- 1.125 GHz grade, ECO revision: `SIGNOFF PASS lookup_bank_eco` (run 90, 29 passed) and `SIGNOFF
+  PASS range_indexer_eco` (run 91, 30 passed).
+- The measures of both grades passed on the same layouts: figures, scan
+  flush and clock report of both levels, flat timing, four-state check,
+  hand-off views of all four revisions with their check, and the ECO
+  measures (ECO size, both equivalence proofs, the unchanged ECO top, scan
+  flush, flat timing and four-state check of the revision). Power by group
+  passed on every sign-off run of both grades that had finished.
+- `signoff/pending` is empty.
+- The CI command passed 13 of 13 on a clean clone of commit c423b15 with an
+  empty HOME (25.2 minutes with `CI_JOBS=4`, beside the sign-off runs).
 
-The targets of the requirements and of release 2.0 are listed below against
-release 1.1 and both grades of release 2.0. Timing figures are the sign-off
-command's, with extracted parasitics, 5% OCV and the SRAMs' typical-only
-views derated by 10%, so every path through an SRAM is an estimate, as are
-power and IR drop.
+The targets of the requirements and of release 2.1 are listed below against
+release 2.0. Timing figures are the sign-off command's, with extracted
+parasitics, 5% OCV and the SRAMs' typical-only views derated by 10%, so every
+path through an SRAM is an estimate, as are power and IR drop.
 
-| Target | Required | 1.1 (be7b837) | 2.0 at 1.125 GHz (397b832) | 2.0 ECO, 1.125 GHz | 2.0 at 1.25 GHz (397b832) | Run |
-|---|---|---|---|---|---|---|
-| Core clock at SS with OCV | 889 ps; grade 800 ps | bank +30.5 ps, top +17.0 ps | bank +30.1 ps, top +10.3 ps | bank +30.1 ps, top +10.3 ps | bank +22.3 ps, top +7.7 ps | 77, 79; 81, 82; 78, 80 |
-| Hold at FF | no violation | bank +6.9 ps, top +9.6 ps | bank +8.7 ps, top +4.2 ps | bank +6.4 ps, top +4.2 ps | bank +10.8 ps, top +8.8 ps | same |
-| Flat timing, both levels | met | setup +19.8 ps, hold +8.4 ps | setup +20.6 ps, hold +9.1 ps | setup +20.5 ps, hold +6.5 ps | setup +20.0 ps, hold +9.6 ps | flat timing |
-| Event, hit and register links | 355 ps, 578 ps, 2.5 ns; grade 320 ps, 520 ps, 2.5 ns | met | met (event link constrained at 356 ps) | met | met | 79, 82, 80 |
-| Port registers | within 44.5 ps of the mean | bank 7.2 ps, top 18.2 ps | bank 7.0 ps, top 19.0 ps | same layouts | bank 8.7 ps, top 19.5 ps | 77 to 80 |
-| Top routed register skew, SS, TT, FF | within the tree builder's 63 ps | 52.6, 33.1, 40.6 ps | 50.6, 32.6, 44.1 ps | same layout | 38.2, 27.7, 35.8 ps | clock report |
-| Outlines | 126.63 um square; 560.5 x 280.3 um | same | same | same | same | layout figures |
-| Bank utilization at 126.63 um | 52%; grade at most 55% | 51.6% | 51.3% (4,194.1 um2 of cells) | 51.3% (4,197.6 um2) | 51.3% (4,197.8 um2) | 77, 81, 78 |
-| Placed cells, bank and top | reported by stage (`make LEVEL-cells`) | 21,664, 20,195 | 20,812, 20,154 | 20,836, 20,154 | 20,759, 19,990 | 77 to 81 |
-| Bank hold cells | reported before and after the chain order | 1,310 | 573 | | 694 (1,354 in strip order) | record of runs 57 to 65 |
-| SLVT share | at most 32% at each level | bank 0.4%, top 2.1% | bank 0.5%, top 2.1% | bank 0.7% | bank 0.9%, top 3.0% | layout figures |
-| Static IR drop | 0.5% bank, 1.5% top; grade 0.6%, 1.4% | 0.47%, 0.98% | 0.47%, 0.98% | 0.47%, same top | open (pending); stand-in 0.527%, 0.810% | 77, 79, 81; stand-in |
-| Power (`power_mw`) | reported; grade at 1.25 GHz | bank 39.28 mW, top 316.62 mW | bank 39.41 mW, top 317.70 mW | bank 39.42 mW | open (pending); stand-in 43.66 mW, 352.33 mW | same |
-| Standard cells' own power | reported | bank 1.48 mW, top 2.424 mW | bank 1.64 mW, top 2.42 mW | | stand-in 1.73 mW, 3.06 mW | same |
-| Event to last hit, sustained rate | at most 16 cycles; one event per cycle | 14, 1.000 | 14, 1.000 | 14; 15 or 16 after forced cycles | 14, 1.000 (the same design) | bench |
-| ECO size | at most 300 cells added or moved per bank | | | 30 added, 0 moved, 6 removed, 35 resized to SLVT | no ECO revision | 81 |
-| Function | bench, coverage, mutants | 100%; 30 of 30 | 100%; 30 of 30 at both levels | same | same benches, passed unchanged | 77 to 82 |
+| Target | Required | 2.0 at 1.125 GHz (397b832) | 2.1 at 1.125 GHz | 2.1 ECO, 1.125 GHz | 2.1 at 1.25 GHz | 2.1 ECO, 1.25 GHz | Runs (2.1) |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS with OCV | 889 ps; grade 800 ps | bank +30.1 ps, top +10.3 ps | bank +30.1 ps, top +11.1 ps | bank +30.1 ps, top +11.1 ps | bank +22.3 ps, top +20.8 ps | bank +22.3 ps, top +20.8 ps | 88, 89, 90, 91; 85, 86, 84, 87 |
+| Hold at FF | no violation | bank +8.7 ps, top +4.2 ps | bank +8.7 ps, top +9.6 ps | bank +6.4 ps, top +9.6 ps | bank +10.8 ps, top +8.9 ps | bank +10.7 ps, top +8.9 ps | same |
+| Flat timing, both levels | met | setup +20.6 ps, hold +9.1 ps | setup +20.6 ps, hold +9.1 ps | setup +20.5 ps, hold +6.5 ps | setup +20.0 ps, hold +9.6 ps | setup +8.3 ps, hold +9.6 ps | measures |
+| Event, hit and register links | 355 ps, 578 ps, 2.5 ns; grade 320 ps, 520 ps, 2.5 ns | met | met | met | met | met | 89, 91, 86, 87 |
+| Top routed register skew, SS, TT, FF | within the tree builder's 63 ps | 50.6, 32.6, 44.1 ps | 50.6, 32.6, 44.1 ps | same layout | 38.2, 27.7, 35.8 ps | same layout | clock report |
+| Outlines | 126.63 um square; 560.5 x 280.3 um | same | same | same | same | same | layout figures |
+| Bank utilization at 126.63 um | 52%; grade at most 55% | 51.3% (4,194.1 um2) | 51.3% (4,194.1 um2) | 51.3% (4,197.6 um2) | 51.3% (4,197.8 um2) | 51.3% (4,202.5 um2) | 88, 90, 85, 84 |
+| Placed cells, bank and top | reported by stage (`make LEVEL-cells`) | 20,812, 20,154 | 20,812, 20,094 | 20,836, 20,094 | 20,759, 19,818 | 20,796, 19,818 | layout figures |
+| SLVT share | at most 32% at each level | bank 0.5%, top 2.1% | bank 0.5%, top 2.1% | bank 0.7% | bank 0.9%, top 3.0% | bank 1.2% | layout counts |
+| Static IR drop | 0.5% bank, 1.5% top; grade 0.6%, 1.4% | 0.47%, 0.98% | 0.47%, 0.985% | 0.47%, 0.986% | 0.521%, 1.091% | 0.521%, 1.092% | as above |
+| Power (`power_mw`) | reported; grade at 1.25 GHz | bank 39.41 mW, top 317.70 mW | bank 39.43 mW, top 317.85 mW | bank 39.44 mW, top 317.93 mW | bank 43.64 mW, top 352.15 mW | bank 43.65 mW, top 352.23 mW | as above |
+| Clock network power | reported by group (`make power-groups`) | bank 1.221 mW, top 1.466 mW | bank 1.222 mW, top 1.467 mW | bank 1.226 mW, top 1.467 mW | bank 1.252 mW, top 1.893 mW | bank 1.254 mW | as above |
+| Event to last hit, sustained rate | at most 16 cycles; one event per cycle | 14, 1.000 | 14, 1.000 | 14; 15 or 16 after forced cycles | 14, 1.000 | 14; 15 or 16 after forced cycles | bench |
+| ECO size | at most 300 cells added or moved per bank | | | 30 added, 0 moved (run 81) | | 48 added, 0 moved, 11 removed, 41 resized to SLVT | 84 |
+| Function | bench, coverage, mutants | 100%; 30 of 30 | 100%; 30 of 30 at both levels | 100%; 30 of 30 | 100%; 30 of 30 at both levels | 100%; 30 of 30 | 84 to 91, CI |
+| `signoff/pending` | empty | five rows | empty | empty | empty | empty | |
 
-The standard cells' own power is `power_mw` less the SRAMs in a bank, and
-less eight banks at the top. The 2.0 figures at 1.125 GHz moved from 1.1's:
-the top's setup slack fell from +17.0 to +10.3 ps and its hold slack from
-+9.6 to +4.2 ps, and power rose by 0.13 mW in the bank and 1.08 mW at the
-top. Release 1.1 had aimed at +5 ps of hold at every level; release 2.0 sets
-no such aim, and the figure is listed as open below.
-
+Standard cells' own power is the power of the clock, register and
+combinational groups. Release 2.0's top figures at 1.125 GHz (setup
++10.3 ps, hold +4.2 ps) are mended in 2.1 (`runs/20_release_2_1.rst`,
+section 5). The grade's top draws more clock power per cycle than the
+1.125 GHz top, because its clock trunk ahead of the gates is deeper (same
+record, section 3).
 
 ## Open
 
-- The 1.25 GHz grade's power and IR checks (five rows in `signoff/pending`,
-  with the top's levels check, which reads the bank's verdict): the locked
-  testbench runs the core clock at a fixed 0.889 ns, so the sign-off command
-  has no workload at 800 ps. Three attempts are recorded in
-  `runs/19_grade_power.rst`: the locked workload (runs 67 and 69), the same
-  run given `+period_ns=0.800`, which the testbench refuses (run 72), and the
-  project's stand-in measure (bank 43.66 mW and 0.527%, top 352.33 mW and
-  0.810%, against 0.6% and 1.4%). At 1.125 GHz the stand-in reads power
-  within 0.05% of the sign-off's and the top's drop 0.21 points lower
-  (0.766% against 0.98%), so its top drop at 1.25 GHz is best read as about
-  1.0%. It is not a sign-off.
-- The 1.125 GHz top holds +4.2 ps of hold at FF (1.1: +9.6 ps) and +10.3 ps
-  of setup (1.1: +17.0 ps), and its power rose by 1.08 mW.
-- The 1.25 GHz grade has no ECO revision. The ECO revision still awaits the
-  customer's approval of its update latency.
+- The release run of release 2.1 (one `make signoff` of the release commit
+  from a clean checkout) has not been made, so 2.1 is not released. The
+  figures above come from runs of each configuration made one at a time.
+- The 1.125 GHz key links into the banks (`lookup_key`, +11.1 ps at the top
+  against release 1.1's +16.9 ps) and the bank's 0.13 mW of clock power
+  above release 1.1 come from the bank's chains ordered by clock gate, and
+  are not mended: strip order costs about 750 hold cells a bank and broke the
+  1.25 GHz top's setup.
+- The 1.25 GHz top's deeper clock trunk is not changed (16.6% more clock
+  energy per cycle than the 1.125 GHz top).
+- The bench runs take 46 to 74 s in all under the sign-off's other checks,
+  over the design's 40 s (release 2.0: 54 to 57 s). The management clock of
+  the bench runs at 5.001 ns, 200 ppm off its nominal 5 ns, so that the
+  crossings see every phase at 800 ps.
+- The ECO revision still awaits the customer's approval of its update
+  latency.
 - Repeaters at the planned spacing of specification section 9.2 were not
   inserted. With the placer's detours gathered, the key and credit nets to
   the far banks met at both grades with the placer's own repeaters.
-- The sign-off command compares the ECO top with a `[frozen]` start only by
+- The sign-off command compares the ECO tops with a `[frozen]` start only by
   netlist, because it refuses the base top's final DEF, which the ECO top
-  copies (`frozen.start is the final layout itself`; tried again with the
-  command 1.6d, also with a copy of the DEF at another path, run 73). `make eco-top-unchanged` compares the DEF, netlist and
-  parasitics byte for byte in its place.
+  copies (`frozen.start is the final layout itself`, run 73 with the command
+  1.6d). `make eco-top-unchanged` compares the DEF, netlist and parasitics
+  byte for byte in its place, at both grades.
 - Mutants that the benches cannot see: the loss counter's reset (the counter
   clears whenever no update waits) and the scan input gates (scan_enable is
   low in every functional run); the scan flush covers the gates.
@@ -155,25 +145,26 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the bank's flow through global placement with its
 checks, the equivalence proof of that netlist against the RTL, the floorplan
 and scan check, the top's synthesis and the early sign-off of both levels.
-For the 1.25 GHz grade it runs the lock and design checks of both levels,
-the bank's placement and early sign-off, and the top's synthesis and early
-sign-off. A clean clone with an empty HOME passed 13 of 13 in 11.6 minutes
-at commit f56f0ad with `CI_JOBS=4`, beside a sign-off run.
+For the 1.25 GHz grade it runs the lock, design and bench checks of both
+levels at 800 ps, the bank's placement and early sign-off, and the top's
+synthesis and early sign-off. A clean clone with an empty HOME passed 13 of
+13 in 25.2 minutes at commit c423b15 with `CI_JOBS=4`, beside a whole
+sign-off run and the measures of the 1.125 GHz grade.
 
 Every target builds the 1.125 GHz grade in `build/`. With `GRADE=1250` the
 same targets build the 1.25 GHz grade in `build/grade_1250/` and sign it off
-with `signoff/LEVEL_1250.toml`. Both grades run the same scripts and
+with `signoff/LEVEL_1250.toml` and `signoff/LEVEL_1250_eco.toml`. Both grades run the same scripts and
 constraints, and take their core period from `constraints/core_period.sdc`
 (889 ps unless the grade sets 800 ps). Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | from a clean checkout, both levels of both revisions at 1.125 GHz and both levels of the 1.25 GHz grade to GDS, the sign-off command on each with `--record`, then the measures of each grade (figures, scan flush, clock reports, flat timing, four-state check, hand-off views with their check, the power stand-in, and at 1.125 GHz the ECO measures); it prints all verdicts and fails if any failed, so it fails while a row stands in `signoff/pending` |
+| `make signoff` | from a clean checkout, every layout of both grades and both revisions, then the sign-off command on all eight configurations one after another with `--record`, with the measures of each grade beside them (figures, scan flush, clock reports, flat timing, four-state check, hand-off views of all four revisions with their check, the ECO measures), and power by group last; it prints all verdicts and its time, and fails if any failed |
 | `make eco-rtl`, `make eco-tb`, `make eco-model` | the ECO revision's patched copy of the sources (`eco/*.patch`), its testbench runs and its pipeline model |
 | `make lookup_bank_eco-gds`, `make range_indexer_eco-gds` | the ECO stage on the routed base bank, and the top with the ECO bank in place |
 | `make eco-changes`, `make lookup_bank_eco-equiv` | the ECO's cells added, removed, resized and moved against the base bank (at most 300; `eco-changes-bad` must fail), and its equivalence proof against the patched RTL |
 | `make eco-measures` | scan flush, flat timing and four-state check of the ECO revision |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, with a manifest (`HANDOFF_LEVELS="lookup_bank range_indexer lookup_bank_eco range_indexer_eco"` for both revisions); `handoff-check`, and `handoff-check-bad` must fail |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, with a manifest (`HANDOFF_LEVELS="lookup_bank range_indexer lookup_bank_eco range_indexer_eco"` for both revisions, at either grade); `handoff-check`, and `handoff-check-bad` must fail |
 | `make lookup_bank-gds`, `make range_indexer-gds` | a level's layout stages in `build/LEVEL/`, up to its GDS |
 | `make lookup_bank-views` | the bank's abstract and its Liberty views at SS, TT and FF, one corner a session |
 | `make LEVEL-figures` | outline, utilization, channels and threshold flavour shares of a final layout |
@@ -181,9 +172,9 @@ constraints, and take their core period from `constraints/core_period.sdc`
 | `make LEVEL-scan-flush` | shift simulation of every chain of a level's layout netlist; `LEVEL-scan-flush-broken` must fail |
 | `make LEVEL-clock-report` | clock insertion delay and register skew at SS, TT and FF |
 | `make flat-timing` | both levels timed flat, each bank copy with its own parasitics; `flat-timing-bad` must fail |
-| `make power-standin` | workload power and static IR drop of both levels from the locked workload on the routed netlists, at the grade's period (the stand-in for the grade's open checks); `power-standin-bad` must fail |
+| `make power-groups` | power of each sign-off run of the grade by clock network, registers, combinational cells and macros, summed against the run's total; `power-groups-bad` must fail |
 | `make power-sources` | copies the top's bump feed points and its landings on the bank into the sign-off configurations |
-| `make tb`, `make tb-xcheck` | every testbench run in Verilator; the four-state check (`tb-xcheck-bad` must fail) |
+| `make tb`, `make tb-xcheck` | every testbench run in Verilator at the grade's period, with the crossing phases of each run; the four-state check (`tb-xcheck-bad` must fail); `tb-period-bad` must see the bench's period check fail |
 | `make model` | the protocol models (outside CI) |
 
 `build/` is a link to a folder outside the checkout, made by hand. The
