@@ -450,3 +450,11 @@ After the mend the 1.125 GHz top's worst setup path is the key link
 - The ``[frozen]`` exceptions of ``lookup_bank_1250_eco`` name the grade's
   base gates by their synthesis names, copied from the ECO stage's report.
   A change of the grade's synthesis must renew them.
+- The command still refuses the base top's final DEF as the ECO top's
+  ``[frozen]`` start. Run 92 gave ``range_indexer_eco`` that DEF as its
+  start, with ports, netlist, logic, placement, clock tree, pins and outline
+  to keep, in ``signoff run --only frozen`` of the command 1.6d, and the
+  check stopped with ``error run: frozen.start is the final layout itself``,
+  as in run 73. The ECO tops keep the netlist start, and ``make
+  eco-top-unchanged`` compares their DEF, netlist and parasitics byte for
+  byte with the base tops'.

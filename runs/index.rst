@@ -123,6 +123,7 @@ Later runs are listed below.
    89  range_indexer 2.1, 1.125 GHz, mended     sign-off     +11.1   0        +9.6     0        0     20,094    3,275
    90  lookup_bank   2.1, 1.125 ECO revision    sign-off     +30.1   0        +6.4     0        0     20,836    4,198
    91  range_indexer 2.1, 1.125 ECO revision    sign-off     +11.1   0        +9.6     0        0     20,094    3,275
+   92  range_indexer ECO frozen start, again    frozen only  n/a     n/a      n/a      n/a      n/a   20,094    3,275
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -151,7 +152,9 @@ release 2.0, runs 77 to 82 of commit 397b832, are in `19_grade_power.rst`.
 Runs 75 and 76 are the project's power stand-in, whose figures are in that
 record. Runs 83 to 91 of release 2.1, one whole sign-off of each
 configuration, are in `20_release_2_1.rst`; run 83 failed only on the
-pending rows of the checks that it passed. Run 62's
+pending rows of the checks that it passed. Run 92 tried the ECO top's
+``[frozen]`` start on the base top's final DEF again, with the same command
+1.6d, and was refused as run 73 was (same record). Run 62's
 setup and hold are the flow's, and its partial sign-off passed slack. A
 "timing" row gives the flow's own extraction at SS and its hold at FF. A "partial" row gives the sign-off command's slack
 from ``--only slack,electrical,clocks`` and the flow's hold at FF.

@@ -119,9 +119,9 @@ record, section 3).
   the far banks met at both grades with the placer's own repeaters.
 - The sign-off command compares the ECO tops with a `[frozen]` start only by
   netlist, because it refuses the base top's final DEF, which the ECO top
-  copies (`frozen.start is the final layout itself`, run 73 with the command
-  1.6d). `make eco-top-unchanged` compares the DEF, netlist and parasitics
-  byte for byte in its place, at both grades.
+  copies (`frozen.start is the final layout itself`, runs 73 and 92 with
+  the command 1.6d). `make eco-top-unchanged` compares the DEF, netlist and
+  parasitics byte for byte in its place, at both grades.
 - Mutants that the benches cannot see: the loss counter's reset (the counter
   clears whenever no update waits) and the scan input gates (scan_enable is
   low in every functional run); the scan flush covers the gates.
