@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =====================================================================
-Runs 83 to 91: Release 2.1
+Runs 83 to 96: Release 2.1
 =====================================================================
 
 Release 2.0 left the 1.25 GHz grade open for its power and IR checks,
@@ -421,15 +421,58 @@ After the mend the 1.125 GHz top's worst setup path is the key link
 ``merge[1].u_buffer.slot[3].id_q[57]`` to ``merge[1].u_buffer.slot[3].id_q[14]/SI``
 (+9.6 ps). The whole sign-off runs of the mended tops are in section 2.
 
-6 Not done
+6 Release run
+=============
+
+The release run is one ``make signoff SIGNOFF_JOBS=14`` of commit f69a634,
+whose flow and design are those of c423b15, in a clean clone with the lock
+copied beside it and its build folder linked to an empty folder. Nothing was
+pulled into the clone while it ran. It started at 14:09 UTC on 24 December
+2026. The layouts of both grades and both revisions were built from the
+committed files by 14:44, and the sign-off runs then followed one after
+another in the order of ``SIGNOFF_RUNS``, with the measures of each grade
+beside them.
+
+The run had not ended when this record was written. The configurations that
+it had judged by then are listed below, each against the run at the head of
+this record that judged the same configuration alone.
+
+.. table:: Release run, configurations judged so far
+
+   ==== ======================== ================================== ======= ======= ==========
+   Run  Configuration            Verdict                            Setup   Hold    Earlier run
+   ==== ======================== ================================== ======= ======= ==========
+   93   ``lookup_bank``          SIGNOFF PASS, 28 passed            +30.1   +8.7    88
+   94   ``lookup_bank_1250``     SIGNOFF PASS, 28 passed            +22.3   +10.8   85
+   95   ``range_indexer``        SIGNOFF PASS, 29 passed            +11.1   +9.6    89
+   96   ``range_indexer_1250``   SIGNOFF PASS, 29 passed            +20.8   +8.9    86
+   ==== ======================== ================================== ======= ======= ==========
+
+Each of these reports gives every figure of the earlier run's report to the
+last digit (86 figures at the bank, 94 at the top: slack at each mode and
+corner, power by group, static drop, cells, areas, wire by layer, clock
+arrival and skew), save the bench runs' simulation time, which follows the
+machine's load (60.2 to 71.0 s against 50.7 to 65.2 s). The layouts rebuilt
+in the fresh build folder are therefore the same as those that runs 85, 86,
+88 and 89 judged.
+All ten measures of the 1.125 GHz grade had ended and passed: figures, scan
+flush and clock report of both levels, flat timing, the four-state check, the
+hand-off views of all four revisions with their check, and the ECO measures.
+
+Not judged when this record was written: the other four configurations, the
+measures of the 1.25 GHz grade, power by group and the run's summary.
+Beside the measures, the sign-off runs took 28 and 31 minutes at the bank
+and 56 and 47 minutes at the top, so the whole run is expected to take about
+five and a half hours.
+
+7 Not done
 ==========
 
-- The release run of release 2.1, one ``make signoff`` of the release commit
-  from a clean checkout with nothing pulled in, has not been made. Every
-  configuration was signed off in a run of its own (runs 84 to 91, all
-  SIGNOFF PASS), one at a time in the working build, and the measures of
-  each grade ran in the same build beside them. The layouts of those runs
-  are the flow's of commit c423b15.
+- The release run of release 2.1 (section 6) had not ended when this record
+  was written, so release 2.1 is not released. It had judged ``lookup_bank``, ``lookup_bank_1250``, ``range_indexer``, ``range_indexer_1250``
+  with SIGNOFF PASS. Every configuration was signed off in a run of its own
+  before it (runs 84 to 91, all SIGNOFF PASS), one at a time in the working
+  build, on layouts of the flow of commit c423b15.
 - The management clock of every bench run is 5.001 ns, 200 ppm off its
   nominal 5 ns, and no run uses exactly 5 ns. The offset is fixed, not
   seeded.
