@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =====================================================================
-Runs 83 to 96: Release 2.1
+Runs 83 to 98: Release 2.1
 =====================================================================
 
 Release 2.0 left the 1.25 GHz grade open for its power and IR checks,
@@ -446,31 +446,35 @@ this record that judged the same configuration alone.
    94   ``lookup_bank_1250``     SIGNOFF PASS, 28 passed            +22.3   +10.8   85
    95   ``range_indexer``        SIGNOFF PASS, 29 passed            +11.1   +9.6    89
    96   ``range_indexer_1250``   SIGNOFF PASS, 29 passed            +20.8   +8.9    86
+   97   ``lookup_bank_eco``      SIGNOFF PASS, 29 passed            +30.1   +6.4    90
+   98   ``lookup_bank_1250_eco`` SIGNOFF PASS, 29 passed            +22.3   +10.7   84
    ==== ======================== ================================== ======= ======= ==========
 
 Each of these reports gives every figure of the earlier run's report to the
-last digit (86 figures at the bank, 94 at the top: slack at each mode and
+last digit (86 figures at the bank, 92 at the ECO bank, 94 at the top: slack
+at each mode and
 corner, power by group, static drop, cells, areas, wire by layer, clock
 arrival and skew), save the bench runs' simulation time, which follows the
-machine's load (60.2 to 71.0 s against 50.7 to 65.2 s). The layouts rebuilt
-in the fresh build folder are therefore the same as those that runs 85, 86,
-88 and 89 judged.
+machine's load (60.2 to 77.4 s against 50.7 to 73.9 s). The layouts rebuilt
+in the fresh build folder are therefore the same as those that runs 84, 85,
+86, 88, 89 and 90 judged.
 All ten measures of the 1.125 GHz grade had ended and passed: figures, scan
 flush and clock report of both levels, flat timing, the four-state check, the
 hand-off views of all four revisions with their check, and the ECO measures.
+Nine of the ten measures of the 1.25 GHz grade had ended and passed; its ECO
+measures were still running.
 
-Not judged when this record was written: the other four configurations, the
-measures of the 1.25 GHz grade, power by group and the run's summary.
-Beside the measures, the sign-off runs took 28 and 31 minutes at the bank
-and 56 and 47 minutes at the top, so the whole run is expected to take about
-five and a half hours.
+Not judged when this record was written: the two ECO tops, the 1.25 GHz ECO
+measures, power by group and the run's summary. Beside the measures, the
+sign-off runs took 28 to 31 minutes at each bank and 56 and 47 minutes at
+the base tops, so the whole run is expected to take about six hours.
 
 7 Not done
 ==========
 
 - The release run of release 2.1 (section 6) had not ended when this record
-  was written, so release 2.1 is not released. It had judged ``lookup_bank``, ``lookup_bank_1250``, ``range_indexer``, ``range_indexer_1250``
-  with SIGNOFF PASS. Every configuration was signed off in a run of its own
+  was written, so release 2.1 is not released. It had judged both grades'
+  banks, tops and ECO banks with SIGNOFF PASS, but not the ECO tops. Every configuration was signed off in a run of its own
   before it (runs 84 to 91, all SIGNOFF PASS), one at a time in the working
   build, on layouts of the flow of commit c423b15.
 - The management clock of every bench run is 5.001 ns, 200 ppm off its

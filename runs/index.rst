@@ -128,6 +128,8 @@ Later runs are listed below.
    94  lookup_bank   2.1 release run, 1.25      sign-off     +22.3   0        +10.8    0        0     20,759    4,198
    95  range_indexer 2.1 release run, 1.125     sign-off     +11.1   0        +9.6     0        0     20,094    3,275
    96  range_indexer 2.1 release run, 1.25      sign-off     +20.8   0        +8.9     0        0     19,818    3,395
+   97  lookup_bank   2.1 release run, 1.125 ECO sign-off     +30.1   0        +6.4     0        0     20,836    4,198
+   98  lookup_bank   2.1 release run, 1.25 ECO  sign-off     +22.3   0        +10.7    0        0     20,796    4,203
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -158,9 +160,9 @@ record. Runs 83 to 91 of release 2.1, one whole sign-off of each
 configuration, are in `20_release_2_1.rst`; run 83 failed only on the
 pending rows of the checks that it passed. Run 92 tried the ECO top's
 ``[frozen]`` start on the base top's final DEF again, with the same command
-1.6d, and was refused as run 73 was (same record). Runs 93 to 96 are the first four configurations of the release
-run of 2.1, which had not ended when they were recorded (same record,
-section 6). Run 62's
+1.6d, and was refused as run 73 was (same record). Runs 93 to 98 are the
+first six configurations of the release run of 2.1, which had not ended when
+they were recorded (same record, section 6). Run 62's
 setup and hold are the flow's, and its partial sign-off passed slack. A
 "timing" row gives the flow's own extraction at SS and its hold at FF. A "partial" row gives the sign-off command's slack
 from ``--only slack,electrical,clocks`` and the flow's hold at FF.

@@ -64,13 +64,15 @@ as signed off.
   flush, flat timing and four-state check of the revision). Power by group
   passed on every sign-off run of both grades that had finished.
 - `signoff/pending` is empty.
-- The release run of commit f69a634 had judged four of the eight
+- The release run of commit f69a634 had judged six of the eight
   configurations when this README was written: `SIGNOFF PASS lookup_bank`
-  (run 93), `lookup_bank_1250` (run 94), `range_indexer` (run 95) and
-  `range_indexer_1250` (run 96), each with every figure of its earlier run
+  (run 93), `lookup_bank_1250` (run 94), `range_indexer` (run 95),
+  `range_indexer_1250` (run 96), `lookup_bank_eco` (run 97) and
+  `lookup_bank_1250_eco` (run 98), each with every figure of its earlier run
   above, save the bench's simulation time. All ten measures of the 1.125 GHz
-  grade had passed in it. The ECO revisions, the 1.25 GHz measures and power
-  by group had not been judged in it (`runs/20_release_2_1.rst`, section 6).
+  grade and nine of the 1.25 GHz grade had passed in it. The two ECO tops,
+  the 1.25 GHz ECO measures and power by group had not been judged in it
+  (`runs/20_release_2_1.rst`, section 6).
 - The CI command passed 13 of 13 on a clean clone of commit c423b15 with an
   empty HOME (25.2 minutes with `CI_JOBS=4`, beside the sign-off runs).
 
@@ -109,9 +111,9 @@ record, section 3).
 
 - The release run of release 2.1 (one `make signoff` of commit f69a634 from
   a clean checkout) had not ended when this README was written, so 2.1 is
-  not released. It takes about five and a half hours. The figures above come
-  from runs of each configuration made one at a time, and the release run's
-  first four verdicts gave the same figures.
+  not released. It takes about six hours. The figures above come from runs
+  of each configuration made one at a time, and the release run's first six
+  verdicts gave the same figures.
 - The 1.125 GHz key links into the banks (`lookup_key`, +11.1 ps at the top
   against release 1.1's +16.9 ps) and the bank's 0.13 mW of clock power
   above release 1.1 come from the bank's chains ordered by clock gate, and
