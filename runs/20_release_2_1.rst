@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =====================================================================
-Runs 83 to 98: Release 2.1
+Runs 83 to 107: Release 2.1
 =====================================================================
 
 Release 2.0 left the 1.25 GHz grade open for its power and IR checks,
@@ -424,65 +424,96 @@ After the mend the 1.125 GHz top's worst setup path is the key link
 6 Release run
 =============
 
-The release run is one ``make signoff SIGNOFF_JOBS=14`` of commit f69a634,
-whose flow and design are those of c423b15, in a clean clone with the lock
-copied beside it and its build folder linked to an empty folder. Nothing was
-pulled into the clone while it ran. It started at 14:09 UTC on 24 December
-2026. The layouts of both grades and both revisions were built from the
-committed files by 14:44, and the sign-off runs then followed one after
-another in the order of ``SIGNOFF_RUNS``, with the measures of each grade
-beside them.
+The release run is one ``make signoff SIGNOFF_JOBS=14`` of commit 015d143,
+whose flow and design are those of c423b15: every commit after c423b15
+changes documents and records alone. It ran in a clean clone with the lock
+copied beside it and its build folder linked to an empty folder, on a
+machine that had built nothing of the project before, and nothing was
+pulled into the clone while it ran. It started at 06:44 UTC on 25 December
+2026, built the layouts of both grades and both revisions from the committed
+files by 06:56, and ran the sign-off command on the eight configurations one
+after another in the order of ``SIGNOFF_RUNS``, with the measures of each
+grade beside them and power by group last. It ended at 09:08 UTC, after 143
+minutes, with ``make signoff: PASS`` and exit status 0. The clone's
+``runs/signoff.csv``, which ``--record`` rewrote, was byte for byte the
+committed file, and its working tree was clean at the end.
 
-The run had not ended when this record was written. The configurations that
-it had judged by then are listed below, each against the run at the head of
-this record that judged the same configuration alone.
+.. table:: Release run of 015d143
 
-.. table:: Release run, configurations judged so far
+   ==== ========================== ================================== ======= ======= ========== ==========
+   Run  Configuration              Verdict                            Setup   Hold    Bench s    Earlier run
+   ==== ========================== ================================== ======= ======= ========== ==========
+   99   ``lookup_bank``            SIGNOFF PASS, 28 passed            +30.1   +8.7    30.2       88
+   100  ``lookup_bank_1250``       SIGNOFF PASS, 28 passed            +22.3   +10.8   37.2       85
+   101  ``range_indexer``          SIGNOFF PASS, 29 passed            +11.1   +9.6    34.4       89
+   102  ``range_indexer_1250``     SIGNOFF PASS, 29 passed            +20.8   +8.9    33.2       86
+   103  ``lookup_bank_eco``        SIGNOFF PASS, 29 passed            +30.1   +6.4    36.9       90
+   104  ``lookup_bank_1250_eco``   SIGNOFF PASS, 29 passed            +22.3   +10.7   37.3       84
+   105  ``range_indexer_eco``      SIGNOFF PASS, 30 passed            +11.1   +9.6    40.2       91
+   106  ``range_indexer_1250_eco`` SIGNOFF PASS, 30 passed            +20.8   +8.9    46.3       87
+   ==== ========================== ================================== ======= ======= ========== ==========
 
-   ==== ======================== ================================== ======= ======= ==========
-   Run  Configuration            Verdict                            Setup   Hold    Earlier run
-   ==== ======================== ================================== ======= ======= ==========
-   93   ``lookup_bank``          SIGNOFF PASS, 28 passed            +30.1   +8.7    88
-   94   ``lookup_bank_1250``     SIGNOFF PASS, 28 passed            +22.3   +10.8   85
-   95   ``range_indexer``        SIGNOFF PASS, 29 passed            +11.1   +9.6    89
-   96   ``range_indexer_1250``   SIGNOFF PASS, 29 passed            +20.8   +8.9    86
-   97   ``lookup_bank_eco``      SIGNOFF PASS, 29 passed            +30.1   +6.4    90
-   98   ``lookup_bank_1250_eco`` SIGNOFF PASS, 29 passed            +22.3   +10.7   84
-   ==== ======================== ================================== ======= ======= ==========
+Setup and hold are in ps; "Bench s" is the command's ``rtl_simulation_s``,
+the time of all bench runs together. Each report's recorded figures (14 at
+the bank, 15 at the other levels) equal those of the earlier run in
+``runs/signoff.csv``, and each check's verdict and item count equal those of
+the earlier run's excerpt; the excerpts in ``runs/signoff/`` are now those
+of runs 99 to 106. Only the checks' times differ: each sign-off took 12 to 13
+minutes at a bank and 17 to 18 minutes at a top, against 28 to 31 and 47 to
+56 minutes in the first release run on the earlier machine (runs 93 to 96).
 
-Each of these reports gives every figure of the earlier run's report to the
-last digit (86 figures at the bank, 92 at the ECO bank, 94 at the top: slack
-at each mode and
-corner, power by group, static drop, cells, areas, wire by layer, clock
-arrival and skew), save the bench runs' simulation time, which follows the
-machine's load (60.2 to 77.4 s against 50.7 to 73.9 s). The layouts rebuilt
-in the fresh build folder are therefore the same as those that runs 84, 85,
-86, 88, 89 and 90 judged.
-All ten measures of the 1.125 GHz grade had ended and passed: figures, scan
-flush and clock report of both levels, flat timing, the four-state check, the
-hand-off views of all four revisions with their check, and the ECO measures.
-Nine of the ten measures of the 1.25 GHz grade had ended and passed; its ECO
-measures were still running.
+All 22 measures passed, eleven at each grade: figures, scan flush and clock
+report of both levels, flat timing, the four-state check, the hand-off views
+of all four revisions with their check, the ECO measures and power by group.
+Their figures are those of runs 84 to 91 and of sections 2 to 5:
 
-Not judged when this record was written: the two ECO tops, the 1.25 GHz ECO
-measures, power by group and the run's summary. Beside the measures, the
-sign-off runs took 28 to 31 minutes at each bank and 56 and 47 minutes at
-the base tops, so the whole run is expected to take about six hours.
+- Flat timing, judged paths that touch no top port, worst setup at SS and
+  hold at FF: +20.6 and +9.1 ps at 1.125 GHz, +20.5 and +6.5 ps for its ECO
+  revision, +20.0 and +9.6 ps at 1.25 GHz and +8.3 and +9.6 ps for its ECO
+  revision.
+- Routed register skew of the top's core clock at SS, TT and FF: 50.6, 32.6
+  and 44.1 ps at 1.125 GHz, 38.2, 27.7 and 35.8 ps at 1.25 GHz, against the
+  tree builder's 63 ps.
+- ECO size: 30 cells added and none moved at 1.125 GHz, 48 added and none
+  moved at 1.25 GHz, against 300. Both equivalence proofs of each grade's
+  ECO bank ended ``EQUIVALENT (exit 0)``, and each ECO top's DEF, netlist
+  and parasitics equal its base top's.
+- Power by group equals the table of section 3 to the last digit given, and
+  each run's groups sum to its ``power_mw`` within the script's allowance.
+
+The bench runs of the two ECO tops took 40.2 and 46.3 s together, and the
+command noted each as over its 40 s ("over 40 s makes gatesim and mutants
+slow"). Both ran beside the 1.25 GHz measures. The other six configurations
+took 30.2 to 37.3 s.
+
+Run 107 gave ``range_indexer_eco`` the base top's final DEF of this run as
+its ``[frozen]`` start once more, with ports, netlist, logic, placement,
+clock tree, pins and outline to keep, in ``signoff run --only frozen`` of the
+command 1.6d in a scratch clone, and the check stopped again with
+``error run: frozen.start is the final layout itself``, as in runs 73 and
+92. The ECO tops keep the netlist start, and ``make eco-top-unchanged``
+compares the DEF, netlist and parasitics byte for byte.
+
+A first release run, of commit f69a634 on 24 December 2026 (runs 93 to 98),
+gave the same verdicts and figures for the two grades' banks, tops and ECO
+banks, and was cut off by the end of its working session before the ECO
+tops, so it does not count as the release run.
 
 7 Not done
 ==========
 
-- The release run of release 2.1 (section 6) had not ended when this record
-  was written, so release 2.1 is not released. It had judged both grades'
-  banks, tops and ECO banks with SIGNOFF PASS, but not the ECO tops. Every configuration was signed off in a run of its own
-  before it (runs 84 to 91, all SIGNOFF PASS), one at a time in the working
-  build, on layouts of the flow of commit c423b15.
+- Release 2.1 is released with the release run of commit 015d143 (section
+  6), which passed all eight configurations and all 22 measures. None of the
+  items below stops the release.
 - The management clock of every bench run is 5.001 ns, 200 ppm off its
   nominal 5 ns, and no run uses exactly 5 ns. The offset is fixed, not
   seeded.
-- The sign-off notes that the bench runs take 46 to 74 s in all under its
-  other checks, over the design's 40 s. Release 2.0's runs noted 54 to 57 s,
-  and ``make tb`` alone takes 29 to 35 s.
+- The bench runs of the ECO tops took 40.2 and 46.3 s in all in the release
+  run, and the command noted both as over its 40 s; the other
+  configurations took 30.2 to 37.3 s. On the earlier machine, under its
+  other checks, runs 84 to 91 noted 46 to 74 s, release 2.0's runs 54 to
+  57 s, and ``make tb`` alone takes 29 to 35 s. The time follows the
+  machine and its load, and the benches were not shortened.
 - Periods other than 889 and 800 ps run on the generator's binary steps, at
   about 2.5 times the run time. Periods outside 2 ps to 16 ns fail.
 - The key links into the banks at 1.125 GHz (``lookup_key``, +11.1 ps against
@@ -498,10 +529,10 @@ the base tops, so the whole run is expected to take about six hours.
   base gates by their synthesis names, copied from the ECO stage's report.
   A change of the grade's synthesis must renew them.
 - The command still refuses the base top's final DEF as the ECO top's
-  ``[frozen]`` start. Run 92 gave ``range_indexer_eco`` that DEF as its
-  start, with ports, netlist, logic, placement, clock tree, pins and outline
-  to keep, in ``signoff run --only frozen`` of the command 1.6d, and the
-  check stopped with ``error run: frozen.start is the final layout itself``,
-  as in run 73. The ECO tops keep the netlist start, and ``make
+  ``[frozen]`` start. Runs 92 and 107 gave ``range_indexer_eco`` that DEF as
+  its start, with ports, netlist, logic, placement, clock tree, pins and
+  outline to keep, in ``signoff run --only frozen`` of the command 1.6d, and
+  the check stopped with ``error run: frozen.start is the final layout
+  itself``, as in run 73. The ECO tops keep the netlist start, and ``make
   eco-top-unchanged`` compares their DEF, netlist and parasitics byte for
   byte with the base tops'.

@@ -130,6 +130,15 @@ Later runs are listed below.
    96  range_indexer 2.1 release run, 1.25      sign-off     +20.8   0        +8.9     0        0     19,818    3,395
    97  lookup_bank   2.1 release run, 1.125 ECO sign-off     +30.1   0        +6.4     0        0     20,836    4,198
    98  lookup_bank   2.1 release run, 1.25 ECO  sign-off     +22.3   0        +10.7    0        0     20,796    4,203
+   99  lookup_bank   2.1 whole run, 1.125       sign-off     +30.1   0        +8.7     0        0     20,812    4,194
+   100 lookup_bank   2.1 whole run, 1.25        sign-off     +22.3   0        +10.8    0        0     20,759    4,198
+   101 range_indexer 2.1 whole run, 1.125       sign-off     +11.1   0        +9.6     0        0     20,094    3,275
+   102 range_indexer 2.1 whole run, 1.25        sign-off     +20.8   0        +8.9     0        0     19,818    3,395
+   103 lookup_bank   2.1 whole run, 1.125 ECO   sign-off     +30.1   0        +6.4     0        0     20,836    4,198
+   104 lookup_bank   2.1 whole run, 1.25 ECO    sign-off     +22.3   0        +10.7    0        0     20,796    4,203
+   105 range_indexer 2.1 whole run, 1.125 ECO   sign-off     +11.1   0        +9.6     0        0     20,094    3,275
+   106 range_indexer 2.1 whole run, 1.25 ECO    sign-off     +20.8   0        +8.9     0        0     19,818    3,395
+   107 range_indexer ECO frozen start, third    frozen only  n/a     n/a      n/a      n/a      n/a   20,094    3,275
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -161,8 +170,11 @@ configuration, are in `20_release_2_1.rst`; run 83 failed only on the
 pending rows of the checks that it passed. Run 92 tried the ECO top's
 ``[frozen]`` start on the base top's final DEF again, with the same command
 1.6d, and was refused as run 73 was (same record). Runs 93 to 98 are the
-first six configurations of the release run of 2.1, which had not ended when
-they were recorded (same record, section 6). Run 62's
+first six configurations of a first release run of 2.1, which the end of its
+working session cut off before the ECO tops. Runs 99 to 106 are the whole
+release run of 2.1, one ``make signoff`` of commit 015d143 that passed, and
+run 107 tried the ``[frozen]`` start once more on its layouts, with the
+same command 1.6d and the same refusal (same record, section 6). Run 62's
 setup and hold are the flow's, and its partial sign-off passed slack. A
 "timing" row gives the flow's own extraction at SS and its hold at FF. A "partial" row gives the sign-off command's slack
 from ``--only slack,electrical,clocks`` and the flow's hold at FF.

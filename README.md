@@ -25,63 +25,59 @@ in two rows and the merge in the spine between them, is in
 | 1.0 | b6280d2 | Both revisions signed off at both levels at the frozen outlines |
 | 1.1 | be7b837 | Estimates from the extraction rules, no noise cures, hold repair on fresh routes with delay cells, chains by clock gate, the top's tree balanced at SS and FF, threshold swap after routing: the top from 32,281 to 20,195 placed cells, the bank from 52.6% to 51.6% utilization |
 | 2.0 | 397b832 | A 1.25 GHz speed grade of the base revision at the same outlines, pins and behaviour, with its period set once in the constraints; the bank's chains by clock gate; port buffers at their pins; the placer's detoured buffer chains gathered into their fences; the ECO's paths held at their margin by SLVT base cells; a stand-in measure of power and IR drop on the routed layouts (the flow and layouts are those of 09bf14c) |
-| 2.1 (in preparation) | c423b15 | The testbench clocked at the period that it is given, so the sign-off command judges the 1.25 GHz grade's power and IR drop; the grade's ECO revision; the routed repair pads only the hold ends that miss its margin, and the top's scan inputs keep 10 ps of shift hold; power by group; the stand-in measure retired |
+| 2.1 | 015d143 | The testbench clocked at the period that it is given, so the sign-off command judges the 1.25 GHz grade's power and IR drop; the grade's ECO revision; the routed repair pads only the hold ends that miss its margin, and the top's scan inputs keep 10 ps of shift hold; power by group; the stand-in measure retired (the flow and layouts are those of c423b15) |
 
-The repository holds no tags. Releases 1.0, 1.1 and 2.0 build from their
-commits. Release 2.1's flow and design are those of commit c423b15, and the
-commits after it change documents and records alone. Its release run, one
-`make signoff SIGNOFF_JOBS=14` of commit f69a634 from a clean checkout with
-nothing pulled in, started at 14:09 UTC on 24 December 2026 and had not
-ended when this README was last written, so release 2.1 is not yet
-released.
+The repository holds no tags. Every release builds from its commit.
+Release 2.1's flow and design are those of commit c423b15, and the commits
+after it change documents and records alone. Its release run, one
+`make signoff SIGNOFF_JOBS=14` of commit 015d143 from a clean checkout with
+nothing pulled in, on a machine that had built nothing of the project
+before, ran from 06:44 to 09:08 UTC on 25 December 2026 (143 minutes) and
+ended with `make signoff: PASS`, exit status 0: all eight configurations
+`SIGNOFF PASS` (runs 99 to 106) and all 22 measures passed
+(`runs/20_release_2_1.rst`, section 6).
 
 ## Status
 
-The figures below come from whole sign-off runs of each configuration
-(runs 83 to 91 in `runs/index.rst`, record `runs/20_release_2_1.rst`),
-made one at a time in the working build on layouts of the flow of commit
-c423b15. The 1.125 GHz bank layouts are byte for byte those of release 2.0,
-and so are both grades' bank and ECO bank layouts, since the changes of 2.1
+The figures below come from the release run of commit 015d143 (runs 99 to
+106 in `runs/index.rst`, record `runs/20_release_2_1.rst`, section 6),
+which rebuilt every layout from the committed files. Each of its figures
+equals that of the whole sign-off run of the same configuration made
+before it in the working build on layouts of the flow of commit c423b15
+(runs 84 to 91), whose run numbers the table gives. The 1.125 GHz bank
+layouts are byte for byte those of release 2.0, and so are both grades' bank and ECO bank layouts, since the changes of 2.1
 act only on the tops. Only a `SIGNOFF PASS` from the sign-off command counts
 as signed off.
 
-- 1.25 GHz grade, base revision: `SIGNOFF PASS lookup_bank_1250` (run 85,
-  28 passed) and `SIGNOFF PASS range_indexer_1250` (run 86, 29 passed), with
+- 1.25 GHz grade, base revision: `SIGNOFF PASS lookup_bank_1250` (run 100,
+  28 passed) and `SIGNOFF PASS range_indexer_1250` (run 102, 29 passed), with
   the command's own power and IR checks on the workload at 800 ps: bank
   43.64 mW and 0.520% and 0.521% of drop (limit 0.6%), top 352.15 mW and
   1.079% and 1.091% (limit 1.4%).
-- 1.25 GHz grade, ECO revision: `SIGNOFF PASS lookup_bank_1250_eco` (run 84,
-  29 passed, 48 cells added and none moved) and `SIGNOFF PASS
-  range_indexer_1250_eco` (run 87, 30 passed).
-- 1.125 GHz grade, base revision: `SIGNOFF PASS lookup_bank` (run 88, 28
-  passed) and `SIGNOFF PASS range_indexer` (run 89, 29 passed).
-- 1.125 GHz grade, ECO revision: `SIGNOFF PASS lookup_bank_eco` (run 90, 29 passed) and `SIGNOFF
-  PASS range_indexer_eco` (run 91, 30 passed).
-- The measures of both grades passed on the same layouts: figures, scan
-  flush and clock report of both levels, flat timing, four-state check,
-  hand-off views of all four revisions with their check, and the ECO
-  measures (ECO size, both equivalence proofs, the unchanged ECO top, scan
-  flush, flat timing and four-state check of the revision). Power by group
-  passed on every sign-off run of both grades that had finished.
+- 1.25 GHz grade, ECO revision: `SIGNOFF PASS lookup_bank_1250_eco` (run
+  104, 29 passed, 48 cells added and none moved) and `SIGNOFF PASS
+  range_indexer_1250_eco` (run 106, 30 passed).
+- 1.125 GHz grade, base revision: `SIGNOFF PASS lookup_bank` (run 99, 28
+  passed) and `SIGNOFF PASS range_indexer` (run 101, 29 passed).
+- 1.125 GHz grade, ECO revision: `SIGNOFF PASS lookup_bank_eco` (run 103, 29
+  passed) and `SIGNOFF PASS range_indexer_eco` (run 105, 30 passed).
+- The measures of both grades passed in the same run: figures, scan flush
+  and clock report of both levels, flat timing, four-state check, hand-off
+  views of all four revisions with their check, the ECO measures (ECO size,
+  both equivalence proofs, the unchanged ECO top, scan flush, flat timing
+  and four-state check of the revision), and power by group of all four
+  sign-off runs of each grade.
 - `signoff/pending` is empty.
-- The release run of commit f69a634 had judged six of the eight
-  configurations when this README was written: `SIGNOFF PASS lookup_bank`
-  (run 93), `lookup_bank_1250` (run 94), `range_indexer` (run 95),
-  `range_indexer_1250` (run 96), `lookup_bank_eco` (run 97) and
-  `lookup_bank_1250_eco` (run 98), each with every figure of its earlier run
-  above, save the bench's simulation time. All ten measures of the 1.125 GHz
-  grade and nine of the 1.25 GHz grade had passed in it. The two ECO tops,
-  the 1.25 GHz ECO measures and power by group had not been judged in it
-  (`runs/20_release_2_1.rst`, section 6).
 - The CI command passed 13 of 13 on a clean clone of commit c423b15 with an
-  empty HOME (25.2 minutes with `CI_JOBS=4`, beside the sign-off runs).
+  empty HOME (25.2 minutes with `CI_JOBS=4`, beside the sign-off runs), and
+  continuous integration passed on commit 015d143 in 20.4 minutes.
 
 The targets of the requirements and of release 2.1 are listed below against
 release 2.0. Timing figures are the sign-off command's, with extracted
 parasitics, 5% OCV and the SRAMs' typical-only views derated by 10%, so every
 path through an SRAM is an estimate, as are power and IR drop.
 
-| Target | Required | 2.0 at 1.125 GHz (397b832) | 2.1 at 1.125 GHz | 2.1 ECO, 1.125 GHz | 2.1 at 1.25 GHz | 2.1 ECO, 1.25 GHz | Runs (2.1) |
+| Target | Required | 2.0 at 1.125 GHz (397b832) | 2.1 at 1.125 GHz | 2.1 ECO, 1.125 GHz | 2.1 at 1.25 GHz | 2.1 ECO, 1.25 GHz | Runs (2.1; the same in 99 to 106) |
 |---|---|---|---|---|---|---|---|
 | Core clock at SS with OCV | 889 ps; grade 800 ps | bank +30.1 ps, top +10.3 ps | bank +30.1 ps, top +11.1 ps | bank +30.1 ps, top +11.1 ps | bank +22.3 ps, top +20.8 ps | bank +22.3 ps, top +20.8 ps | 88, 89, 90, 91; 85, 86, 84, 87 |
 | Hold at FF | no violation | bank +8.7 ps, top +4.2 ps | bank +8.7 ps, top +9.6 ps | bank +6.4 ps, top +9.6 ps | bank +10.8 ps, top +8.9 ps | bank +10.7 ps, top +8.9 ps | same |
@@ -109,11 +105,6 @@ record, section 3).
 
 ## Open
 
-- The release run of release 2.1 (one `make signoff` of commit f69a634 from
-  a clean checkout) had not ended when this README was written, so 2.1 is
-  not released. It takes about six hours. The figures above come from runs
-  of each configuration made one at a time, and the release run's first six
-  verdicts gave the same figures.
 - The 1.125 GHz key links into the banks (`lookup_key`, +11.1 ps at the top
   against release 1.1's +16.9 ps) and the bank's 0.13 mW of clock power
   above release 1.1 come from the bank's chains ordered by clock gate, and
@@ -121,10 +112,12 @@ record, section 3).
   1.25 GHz top's setup.
 - The 1.25 GHz top's deeper clock trunk is not changed (16.6% more clock
   energy per cycle than the 1.125 GHz top).
-- The bench runs take 46 to 74 s in all under the sign-off's other checks,
-  over the design's 40 s (release 2.0: 54 to 57 s). The management clock of
-  the bench runs at 5.001 ns, 200 ppm off its nominal 5 ns, so that the
-  crossings see every phase at 800 ps.
+- The bench runs of the ECO tops took 40.2 and 46.3 s in all in the release
+  run, and the sign-off command noted both as over its 40 s; the other six
+  configurations took 30.2 to 37.3 s (runs 99 to 106). On the earlier
+  machine the runs took 46 to 77 s (runs 84 to 98; release 2.0: 54 to
+  57 s). The management clock of the bench runs at 5.001 ns, 200 ppm off
+  its nominal 5 ns, so that the crossings see every phase at 800 ps.
 - The ECO revision still awaits the customer's approval of its update
   latency.
 - Repeaters at the planned spacing of specification section 9.2 were not
@@ -132,8 +125,8 @@ record, section 3).
   the far banks met at both grades with the placer's own repeaters.
 - The sign-off command compares the ECO tops with a `[frozen]` start only by
   netlist, because it refuses the base top's final DEF, which the ECO top
-  copies (`frozen.start is the final layout itself`, runs 73 and 92 with
-  the command 1.6d). `make eco-top-unchanged` compares the DEF, netlist and
+  copies (`frozen.start is the final layout itself`, runs 73, 92 and 107
+  with the command 1.6d). `make eco-top-unchanged` compares the DEF, netlist and
   parasitics byte for byte in its place, at both grades.
 - Mutants that the benches cannot see: the loss counter's reset (the counter
   clears whenever no update waits) and the scan input gates (scan_enable is
