@@ -29,9 +29,8 @@ proc hook::after_read {} {
 # -----------------------------------------------------------------------------
 # The timing-driven placer of laypnr 0.25 gives some of the buffers that it
 # adds the region of another net's loads: a buffer of the core reset went to
-# the east band while it drives the event reset synchronizer in the west
-# band, and the last repeater to a far bank stayed in the west band beside
-# its driver. A buffer none of whose loads lies in its own region leaves
+# the east band while all its loads lay in the west band, and the last
+# repeater to a far bank stayed in the west band beside its driver. A buffer none of whose loads lies in its own region leaves
 # that region and is set between its driver and its loads, before the stage
 # is timed.
 proc hook::rehome_buffers {} {
