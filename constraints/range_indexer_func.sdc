@@ -81,9 +81,14 @@ set_output_delay {*}$mgmt -min 0    [get_ports {scan_out[34]}]
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# A reset asserts asynchronously, through its synchronizer's clear and on to
-# the gates of ev_ready, hit_valid and reg_ack, so its paths are bounded to one
-# period of its own clock instead of being timed to an edge.
+# Each reset pin reaches the first flop of its synchronizer, and the
+# synchronous resets behind the scan-mode bypass, which timing still traces
+# with scan_mode held low. The pin is asynchronous, so the zero input delay
+# at the ideal edge only gives these paths a clocked start, and they are
+# bounded to one period of the pin's own clock instead of being timed to an
+# edge.
+set_input_delay  0 -clock core_clk [get_ports core_rst_n]
+set_input_delay  0 -clock mgmt_clk [get_ports mgmt_rst_n]
 set_max_delay $::core_period_ps -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports mgmt_rst_n]
 

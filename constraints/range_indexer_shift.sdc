@@ -63,11 +63,13 @@ set_output_delay {*}$mgmt -min 0    $mgmt_out
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# In shift the resets pass the scan-mode bypass of their synchronizers and
-# gate ev_ready, hit_valid and reg_ack with no register between, as they
-# assert through the synchronizers' clears in functional mode. Their paths
-# are bounded to one shift period instead of being timed to an edge, and
-# have no hold relation.
+# In shift the resets pass the scan-mode bypass of their synchronizers to
+# the synchronous resets of every flop. The pins are asynchronous, so the
+# zero input delays only give those paths a clocked start. The paths are
+# bounded to one shift period instead of being timed to an edge, and have no
+# hold relation.
+set_input_delay  0 -clock core_clk [get_ports core_rst_n]
+set_input_delay  0 -clock mgmt_clk [get_ports mgmt_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

@@ -157,6 +157,15 @@ module range_indexer_tb;
   bit          ev_ready_forbidden = 1'b1;
   bit          reset_credit_noise = 1'b0;
 
+  // Edges since core_rst_n fell, until the outputs have fallen
+  bit          core_entering      = 1'b0;
+  int          core_entry_edges   = 0;
+  realtime     core_reset_time    = -1.0;
+  int          entry_pulses       = 0;
+  int          entry_late_falls   = 0;
+  int          entry_events       = 0;
+  int          entry_beats        = 0;
+
   // Event source
   stimulus_t   send_queue [$];
   stimulus_t   workload_events [$];
@@ -242,6 +251,10 @@ module range_indexer_tb;
 
   function automatic void accept(stimulus_t stimulus);
     flight_t event_record;
+    if (core_entering) begin
+      entry_events++;
+      return;
+    end
     event_record.tag      = stimulus.tag;
     event_record.present  = stimulus.present;
     event_record.key      = stimulus.key;
@@ -317,6 +330,8 @@ module range_indexer_tb;
     int latency;
     logic [15:0] lane_id;
     beats_seen++;
+    if (core_entering)
+      entry_beats++;
     if (credit_bound <= 0)
       fail("hit_valid rose without a credit");
     credit_bound--;
@@ -526,39 +541,130 @@ module range_indexer_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    if (core_entering)
+      core_entry_edge();
     if (core_reset_active) begin
       if (output_checks && (ev_ready !== 1'b0 || hit_valid !== 1'b0))
         fail("ev_ready or hit_valid high at an edge during the core reset");
+      if (output_checks && (hit_last !== 1'b0 || hit_count !== 4'd0))
+        fail("hit_last or hit_count not zero at an edge during the core reset");
       hit_credit <= reset_credit_noise ? core_cycle[0] : 1'b0;
       if (core_release_due) begin
         core_release_due = 1'b0;
         release_edge();
       end
     end else begin
+      if (core_release_due)
+        fail("bench error: core reset released before its outputs fell");
       link_edge();
     end
   end
 
-  // Outputs come from flops and reset gates: each may change only at an edge
-  // of its own clock or when its reset is asserted.
-  realtime core_edge_time  = -1.0;
-  realtime mgmt_edge_time  = -1.0;
-  realtime core_reset_time = -1.0;
-  realtime mgmt_reset_time = -1.0;
+  // ===========================================================================
+  // Outputs between edges
+  // ===========================================================================
 
-  always @(posedge core_clk)
+  // Each output is sampled just before and just after every rising edge of
+  // its own clock. The value just after an edge is the one left at the end
+  // of that edge's time slot, and any change outside such a slot is reported
+  // when it happens, so that a pulse between edges is seen as well.
+  typedef struct packed {
+    logic         ev_ready;
+    logic         hit_valid;
+    logic         hit_last;
+    logic [15:0]  hit_tag;
+    logic [3:0]   hit_count;
+    logic [127:0] hit_id;
+    logic [31:0]  scan_out;
+  } core_sample_t;
+
+  typedef struct packed {
+    logic         reg_ack;
+    logic [31:0]  reg_rdata;
+  } mgmt_sample_t;
+
+  realtime      core_edge_time = -1.0;
+  realtime      mgmt_edge_time = -1.0;
+  core_sample_t core_after;
+  mgmt_sample_t mgmt_after;
+
+  // The banks' chains are of no meaning in test mode.
+  function automatic core_sample_t core_sample();
+    return '{ev_ready, hit_valid, hit_last, hit_tag, hit_count, hit_id,
+             scan_mode ? 32'h0 : scan_out[31:0]};
+  endfunction
+
+  function automatic mgmt_sample_t mgmt_sample();
+    return '{reg_ack, reg_rdata};
+  endfunction
+
+  function automatic string core_changes(core_sample_t earlier, core_sample_t later);
+    string text;
+    if (earlier.ev_ready !== later.ev_ready)
+      text = {text, $sformatf(" ev_ready %b to %b", earlier.ev_ready, later.ev_ready)};
+    if (earlier.hit_valid !== later.hit_valid)
+      text = {text, $sformatf(" hit_valid %b to %b", earlier.hit_valid, later.hit_valid)};
+    if (earlier.hit_last !== later.hit_last)
+      text = {text, $sformatf(" hit_last %b to %b", earlier.hit_last, later.hit_last)};
+    if (earlier.hit_tag !== later.hit_tag)
+      text = {text, " hit_tag"};
+    if (earlier.hit_count !== later.hit_count)
+      text = {text, $sformatf(" hit_count %0d to %0d", earlier.hit_count, later.hit_count)};
+    if (earlier.hit_id !== later.hit_id)
+      text = {text, " hit_id"};
+    if (earlier.scan_out !== later.scan_out)
+      text = {text, " scan_out"};
+    return text;
+  endfunction
+
+  function automatic string mgmt_changes(mgmt_sample_t earlier, mgmt_sample_t later);
+    string text;
+    if (earlier.reg_ack !== later.reg_ack)
+      text = {text, $sformatf(" reg_ack %b to %b", earlier.reg_ack, later.reg_ack)};
+    if (earlier.reg_rdata !== later.reg_rdata)
+      text = {text, $sformatf(" reg_rdata %08h to %08h", earlier.reg_rdata, later.reg_rdata)};
+    return text;
+  endfunction
+
+  // Just before each edge
+  always @(posedge core_clk) begin
+    core_sample_t edge_value;
+    edge_value = core_sample();
+    if (output_checks && core_edge_time >= 0 && edge_value !== core_after)
+      miss($sformatf("core outputs changed between the core_clk edges at %0.3f and %0.3f ns:%s", core_edge_time,
+                     $realtime, core_changes(core_after, edge_value)));
     core_edge_time = $realtime;
+    core_after     = edge_value;
+  end
 
-  always @(posedge mgmt_clk)
+  always @(posedge mgmt_clk) begin
+    mgmt_sample_t edge_value;
+    edge_value = mgmt_sample();
+    if (output_checks && mgmt_edge_time >= 0 && edge_value !== mgmt_after)
+      miss($sformatf("register port outputs changed between the mgmt_clk edges at %0.3f and %0.3f ns:%s", mgmt_edge_time,
+                     $realtime, mgmt_changes(mgmt_after, edge_value)));
     mgmt_edge_time = $realtime;
+    mgmt_after     = edge_value;
+  end
 
-  always @(ev_ready, hit_valid, hit_last, hit_tag, hit_count, hit_id)
-    if (output_checks && $realtime != core_edge_time && $realtime != core_reset_time)
-      miss("a core output changed between core_clk edges");
+  // Just after each edge, and at any change between edges
+  always @(ev_ready, hit_valid, hit_last, hit_tag, hit_count, hit_id, scan_out) begin
+    core_sample_t now;
+    now = core_sample();
+    if ($realtime == core_edge_time)
+      core_after = now;
+    else if (output_checks && now !== core_after)
+      miss($sformatf("a core output changed between core_clk edges:%s", core_changes(core_after, now)));
+  end
 
-  always @(reg_ack, reg_rdata)
-    if (output_checks && $realtime != mgmt_edge_time && $realtime != mgmt_reset_time)
-      miss("a register port output changed between mgmt_clk edges");
+  always @(reg_ack, reg_rdata) begin
+    mgmt_sample_t now;
+    now = mgmt_sample();
+    if ($realtime == mgmt_edge_time)
+      mgmt_after = now;
+    else if (output_checks && now !== mgmt_after)
+      miss($sformatf("a register port output changed between mgmt_clk edges:%s", mgmt_changes(mgmt_after, now)));
+  end
 
   // The banks' scan outputs are held low outside test mode
   always @(posedge core_clk)
@@ -633,6 +739,12 @@ module range_indexer_tb;
 
   bit mgmt_reset_active = 1'b1;
 
+  // Edges since mgmt_rst_n fell, until reg_ack has fallen
+  bit mgmt_entering    = 1'b0;
+  int mgmt_entry_edges = 0;
+  int mgmt_pulses      = 0;
+  int mgmt_late_falls  = 0;
+
   // Master state, kept so that a core reset can replay a pending write
   bit          master_write_open = 1'b0;
   logic [15:0] master_address;
@@ -654,9 +766,34 @@ module range_indexer_tb;
   task automatic core_reset_assert();
     if (core_edge_now())
       #0.05;
+    core_reset_time  = $realtime;
+    core_rst_n       = 1'b0;
+    core_entering    = 1'b1;
+    core_entry_edges = 0;
+  endtask
+
+  // Transfers at the first three core_clk edges after core_rst_n falls are
+  // ordinary, except that an event taken is lost. ev_ready, hit_valid,
+  // hit_last and hit_count fall together just after the third edge, or the
+  // fourth when the fall meets the synchronizer's setup and hold window.
+  function automatic void core_entry_edge();
+    core_entry_edges++;
+    if (core_entry_edges < 4)
+      return;
+    if (core_entry_edges == 4 && {ev_ready, hit_valid, hit_last, hit_count} !== '0) begin
+      entry_late_falls++;
+      return;
+    end
+    if (output_checks && {ev_ready, hit_valid, hit_last, hit_count} !== '0)
+      fail($sformatf("ev_ready %b, hit_valid %b, hit_last %b, hit_count %0d at the fifth core_clk edge after core_rst_n fell",
+                     ev_ready, hit_valid, hit_last, hit_count));
+    entry_pulses++;
+    enter_core_reset();
+  endfunction
+
+  function automatic void enter_core_reset();
+    core_entering     = 1'b0;
     core_reset_active = 1'b1;
-    core_reset_time   = $realtime;
-    core_rst_n        = 1'b0;
     idle_held         = 1'b0;
     inflight.delete();
     got.delete();
@@ -675,7 +812,7 @@ module range_indexer_tb;
       if (master_address == REG_CONTROL && master_data[0])
         ev_ready_forbidden = 1'b0;
     end
-  endtask
+  endfunction
 
   // Releases the core reset just after the next core edge.
   task automatic core_reset_release();
@@ -688,13 +825,35 @@ module range_indexer_tb;
   task automatic mgmt_reset_assert();
     if (mgmt_edge_now())
       #0.05;
-    mgmt_reset_active = 1'b1;
-    mgmt_reset_time   = $realtime;
-    mgmt_rst_n        = 1'b0;
-    rdata_held        = 1'b0;
+    mgmt_rst_n       = 1'b0;
+    mgmt_entering    = 1'b1;
+    mgmt_entry_edges = 0;
   endtask
 
+  // The first three mgmt_clk edges after mgmt_rst_n falls are ordinary: an
+  // access acknowledged there carries valid read data. reg_ack falls just
+  // after the third edge, or the fourth, and reg_rdata may load at that
+  // edge and then holds.
+  function automatic void mgmt_entry_edge();
+    mgmt_entry_edges++;
+    if (mgmt_entry_edges < 4)
+      return;
+    if (mgmt_entry_edges == 4 && reg_ack !== 1'b0) begin
+      mgmt_late_falls++;
+      return;
+    end
+    if (output_checks && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack %b at the fifth mgmt_clk edge after mgmt_rst_n fell", reg_ack));
+    mgmt_pulses++;
+    mgmt_entering     = 1'b0;
+    mgmt_reset_active = 1'b1;
+    rdata_last        = reg_rdata;
+    rdata_held        = !$isunknown(reg_rdata);
+  endfunction
+
   task automatic mgmt_reset_release();
+    if (mgmt_entering)
+      fail("bench error: management reset released before reg_ack fell");
     mgmt_rst_n        = 1'b1;
     mgmt_reset_active = 1'b0;
   endtask
@@ -825,6 +984,8 @@ module range_indexer_tb;
   always @(posedge mgmt_clk) begin
     bit start;
     start = 1'b0;
+    if (mgmt_entering)
+      mgmt_entry_edge();
     if (output_checks) begin
       if (mgmt_reset_active && reg_ack !== 1'b0)
         fail("reg_ack high at an edge during the management reset");
@@ -832,15 +993,16 @@ module range_indexer_tb;
         fail("reg_ack is unknown");
       if (!mgmt_reset_active && reg_ack === 1'b1 && master_state == MASTER_IDLE)
         fail("reg_ack high with no request");
-      if (!mgmt_reset_active && reg_ack === 1'b0 && rdata_held && reg_rdata !== rdata_last)
-        fail("reg_rdata changed while reg_ack is low");
+      if (reg_ack === 1'b0 && rdata_held && reg_rdata !== rdata_last)
+        fail(mgmt_reset_active ? "reg_rdata changed during the management reset"
+                               : "reg_rdata changed while reg_ack is low");
     end
 
     case (master_state)
       MASTER_IDLE: begin
         reg_req <= 1'b0;
         take_posted();
-        if (request_valid && mgmt_reset_active && !request_early)
+        if (request_valid && mgmt_rst_n !== 1'b1 && !request_early)
           finish_request(1'b1);
         else if (request_valid)
           start = 1'b1;
@@ -881,7 +1043,7 @@ module range_indexer_tb;
           finish_request(1'b0);
           // A posted write goes out on this edge, since reg_ack has fallen.
           take_posted();
-          start = request_valid && !mgmt_reset_active;
+          start = request_valid && mgmt_rst_n === 1'b1;
         end else begin
           request_cycles++;
           if (request_cycles > 2)
@@ -1460,6 +1622,120 @@ module range_indexer_tb;
   endtask
 
   // ===========================================================================
+  // Reset sweeps
+  // ===========================================================================
+
+  localparam int OWN_OFFSETS   = 16;
+  localparam int OTHER_OFFSETS = 8;
+
+  // Waits the offset-th of count points spread from 1 ps after the last edge
+  // to 1 ps before the next one. The caller is 1 ps after the edge.
+  task automatic wait_offset(int period_ps, int offset, int count);
+    core_clock.wait_ps(offset * (period_ps - 2) / (count - 1));
+  endtask
+
+  function automatic string phase_list(int phases [$]);
+    string text;
+    foreach (phases[i])
+      text = {text, $sformatf(" %0d", phases[i])};
+    return text;
+  endfunction
+
+  function automatic int core_phase();
+    return int'((core_clock.now_ps() - core_clock.last_rise) % longint'(core_clock.generated));
+  endfunction
+
+  function automatic int mgmt_phase();
+    return int'((core_clock.now_ps() - mgmt_rise) % longint'(MGMT_PERIOD_PS));
+  endfunction
+
+  // Core reset pulses in mid-traffic, with a beat and an event due at the
+  // next edge, asserted first at points across the core_clk period and then
+  // across the mgmt_clk period. Cleared root boundaries send every key to
+  // root slot 7, so its pointers give each event up to eight IDs from banks
+  // 0 and 6.
+  task automatic core_reset_sweep();
+    int phases [$];
+    int tries;
+    for (int step = 0; step < OWN_OFFSETS + OTHER_OFFSETS; step++) begin
+      write_register(bank_base(0) + 16'h000F, 32'(make_pointer(4, 0)), 1'b0);
+      write_register(bank_base(6) + 16'h000F, 32'(make_pointer(1 + step % 4, 1)));
+      set_lookup(1'b1);
+      traffic_mode = TRAFFIC_RANDOM;
+      tries = 0;
+      do begin
+        @(posedge core_clk);
+        #0.001;
+        tries++;
+        if (tries > 2000)
+          fail("no transfer pending to reset against");
+      end while (hit_valid !== 1'b1 || !ev_valid || ev_ready !== 1'b1);
+      if (step < OWN_OFFSETS) begin
+        wait_offset(core_clock.generated, step, OWN_OFFSETS);
+      end else begin
+        @(posedge mgmt_clk);
+        #0.001;
+        wait_offset(MGMT_PERIOD_PS, step - OWN_OFFSETS, OTHER_OFFSETS);
+      end
+      phases.push_back(core_phase());
+      core_reset_assert();
+      repeat (5) @(posedge core_clk);
+      #0.05;
+      core_reset_release();
+    end
+    note($sformatf("core reset sweep: %0d pulses at core_clk phases%s ps", phases.size(), phase_list(phases)));
+    write_register(REG_CONTROL, 32'h1, 1'b0);
+    drain();
+    wait_credits_home();
+    expect_credits(32'(credit_pool));
+    expect_register(REG_STATUS, 32'h0);
+  endtask
+
+  // Management reset pulses with a read on its way, asserted first at
+  // points across the mgmt_clk period and then across the core_clk period.
+  // A read acknowledged before reg_ack falls returns its data.
+  task automatic mgmt_reset_sweep(logic [15:0] address, logic [31:0] expected, int latency);
+    int phases [$];
+    int completed;
+    completed = 0;
+    for (int step = 0; step < OWN_OFFSETS + OTHER_OFFSETS; step++) begin
+      background_access(1'b0, address, '0, 1'b1, 1'b0);
+      repeat (1 + step % (latency + 2)) @(posedge mgmt_clk);
+      #0.001;
+      if (step < OWN_OFFSETS) begin
+        wait_offset(MGMT_PERIOD_PS, step, OWN_OFFSETS);
+      end else begin
+        @(posedge core_clk);
+        #0.001;
+        wait_offset(core_clock.generated, step - OWN_OFFSETS, OTHER_OFFSETS);
+      end
+      phases.push_back(mgmt_phase());
+      mgmt_reset_assert();
+      wait_background(6);
+      if (!background_aborted) begin
+        completed++;
+        if (background_rdata !== expected)
+          fail($sformatf("read of %04h acknowledged as the management reset arrived gave %08h",
+                         address, background_rdata));
+      end
+      wait (mgmt_reset_active);
+      @(posedge mgmt_clk);
+      #0.3;
+      mgmt_reset_release();
+      expect_register(address, expected);
+    end
+    note($sformatf("management reset sweep: %0d pulses, %0d reads acknowledged before reg_ack fell, at mgmt_clk phases%s ps",
+                   phases.size(), completed, phase_list(phases)));
+  endtask
+
+  function automatic void report_resets();
+    if (entry_pulses == 0 && mgmt_pulses == 0)
+      return;
+    note($sformatf("reset entry: %0d core pulses (%0d with outputs falling after the fourth edge), %0d events lost and %0d beats taken before the fall, %0d management pulses (%0d with reg_ack falling after the fourth edge)",
+                   entry_pulses, entry_late_falls, entry_events, entry_beats, mgmt_pulses, mgmt_late_falls));
+  endfunction
+
+  // ===========================================================================
   // Tests
   // ===========================================================================
 
@@ -1999,6 +2275,10 @@ module range_indexer_tb;
     wait_credits_home();
     expect_credits(32'(credit_pool));
 
+    core_reset_sweep();
+    if (entry_events == 0 || entry_beats == 0)
+      miss("no event or beat was transferred between a core reset's assertion and the fall of the outputs");
+
     // Test mode bypasses the reset synchronizers, so the counter takes the
     // credits of the first two edges after the release, which the
     // synchronizer drops in functional mode.
@@ -2077,7 +2357,7 @@ module range_indexer_tb;
       repeat (delay) @(posedge mgmt_clk);
       #0.3;
       mgmt_reset_assert();
-      wait_background(4);
+      wait_background(6);
       // Requests are ignored while the reset is asserted.
       request_pulse_for(2, 1'b1);
       mgmt_release_and_request(1'b0, bank_base(2) + 16'h0004, '0, 1'b1);
@@ -2087,6 +2367,8 @@ module range_indexer_tb;
       expect_register(REG_CONTROL, 32'h1);
     end
 
+    mgmt_reset_sweep(bank_base(1) + 16'h0003, 32'h1111_1111, latency);
+
     // SRAM read held by sustained traffic, reset, then a write at once
     row = list_word(4, 1, 1);
     background_access(1'b0, row_address(4, KIND_LIST + 1, 1), '0, 1'b0, 1'b0);
@@ -2095,7 +2377,7 @@ module range_indexer_tb;
       fail("an SRAM read completed under sustained traffic");
     #0.3;
     mgmt_reset_assert();
-    wait_background(4);
+    wait_background(6);
     repeat (2) @(posedge mgmt_clk);
     mgmt_release_and_request(1'b1, bank_base(4) + 16'h000F, 32'(make_pointer(2, 1)), 1'b0);
     repeat (30) @(posedge mgmt_clk);
@@ -2225,6 +2507,7 @@ module range_indexer_tb;
     note($sformatf("%s: %0d events, %0d beats, %0d core cycles", test_name, completed_events,
                    beats_seen, core_cycle));
     report_clocks();
+    report_resets();
     if (!failed)
       $display("BENCH PASS");
     $finish;

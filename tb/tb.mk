@@ -33,7 +33,7 @@ tb_binary       = $(if $(filter bank%,$(1)),$(BANK_TB_BINARY),$(TB_BINARY))
 XCHECK_TOP      = range_indexer_xcheck
 XCHECK_FILES    = tb/indexer_tb_pkg.sv tb/xcheck.sv
 
-.PHONY: tb tb-build tb-period-bad tb-cases tb-cases-check tb-four-state tb-xcheck tb-xcheck-bad \
+.PHONY: tb tb-build tb-period-bad tb-reset-entry-bad tb-cases tb-cases-check tb-four-state tb-xcheck tb-xcheck-bad \
         $(TB_RUNS:%=tb-%) $(BANK_TB_RUNS:%=tb-%) $(TB_RUNS:%=tb-four-state-%)
 
 # -----------------------------------------------------------------------------
@@ -88,6 +88,41 @@ tb-period-bad: $(TB_BINARY)
 	@$(TB_BINARY) +test=mgmt_reset +period_ns=$(TB_PERIOD) +clock_error_ps=1 > $(TB_BUILD)/logs/period_bad.log 2>&1; \
 	grep "^BENCH" $(TB_BUILD)/logs/period_bad.log; \
 	grep -q "^BENCH FAIL core_clk period measured as" $(TB_BUILD)/logs/period_bad.log
+
+# The reset runs must fail on a copy of the RTL in which each reset is
+# asserted asynchronously through its synchronizer and gates ev_ready,
+# hit_valid and reg_ack, so that these fall between clock edges.
+ENTRY_BAD        = $(TB_BUILD)/reset_entry_bad
+ENTRY_BAD_FILES  = rtl/common/reset_sync.sv rtl/top/event_input.sv rtl/top/hit_output.sv rtl/top/reg_mgmt.sv
+ENTRY_BAD_BINARY = $(ENTRY_BAD)/verilator/$(TB_TOP)
+
+$(ENTRY_BAD)/files.f: $(TB_RTL)
+	@mkdir -p $(ENTRY_BAD)
+	sed -e 's/always_ff @(posedge clk) begin/always_ff @(posedge clk or negedge rst_in_n) begin/' \
+	    -e 's/second <= first;/second <= first \& rst_in_n;/' rtl/common/reset_sync.sv > $(ENTRY_BAD)/reset_sync.sv
+	sed 's/assign ev_ready = ready_q;/assign ev_ready = ready_q \& rst_n;/' rtl/top/event_input.sv > $(ENTRY_BAD)/event_input.sv
+	sed 's/assign hit_valid = valid_q;/assign hit_valid = valid_q \& rst_n;/' rtl/top/hit_output.sv > $(ENTRY_BAD)/hit_output.sv
+	sed 's/assign reg_ack = ack_q;/assign reg_ack = ack_q \& rst_n;/' rtl/top/reg_mgmt.sv > $(ENTRY_BAD)/reg_mgmt.sv
+	grep -q 'negedge rst_in_n' $(ENTRY_BAD)/reset_sync.sv
+	grep -q 'second <= first & rst_in_n;' $(ENTRY_BAD)/reset_sync.sv
+	grep -q 'ready_q & rst_n;' $(ENTRY_BAD)/event_input.sv
+	grep -q 'valid_q & rst_n;' $(ENTRY_BAD)/hit_output.sv
+	grep -q 'ack_q & rst_n;' $(ENTRY_BAD)/reg_mgmt.sv
+	@printf "%s\n" $(filter-out $(ENTRY_BAD_FILES),$(TB_RTL)) $(addprefix $(ENTRY_BAD)/,$(notdir $(ENTRY_BAD_FILES))) > $@
+
+$(ENTRY_BAD_BINARY): $(ENTRY_BAD)/files.f $(TB_FILES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module $(TB_TOP) -Mdir $(ENTRY_BAD)/verilator -o $(TB_TOP) -j $(TB_THREADS) \
+	    $(TB_FILES) -f $(ENTRY_BAD)/files.f > $(ENTRY_BAD)/verilator.log 2>&1 \
+	    || { tail -n 30 $(ENTRY_BAD)/verilator.log; exit 1; }
+
+tb-reset-entry-bad: $(ENTRY_BAD_BINARY)
+	@failed=0; for run in core_reset mgmt_reset; do \
+	    $(ENTRY_BAD_BINARY) +test=$$run +period_ns=$(TB_PERIOD) > $(ENTRY_BAD)/$$run.log 2>&1; \
+	    grep -m 3 "^BENCH FAIL" $(ENTRY_BAD)/$$run.log; \
+	    grep -q "^BENCH FAIL .*changed between .*_clk edges" $(ENTRY_BAD)/$$run.log || failed=1; \
+	    ! grep -q "^BENCH PASS" $(ENTRY_BAD)/$$run.log || failed=1; \
+	done; exit $$failed
 
 # -----------------------------------------------------------------------------
 # Four-state simulator

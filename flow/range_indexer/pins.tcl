@@ -13,14 +13,10 @@ set width  [flow_microns [[$block getDieArea] dx]]
 set middle [expr {$width / 2}]
 set reach  30.0
 
-# The core reset gates ev_ready in the west band and hit_valid in the east
-# band within the cycle it arrives. The hit link leaves it 311 ps and the
-# event link 534 ps, so its pin stands on the south edge three quarters of
-# the way east, and ev_ready and hit_valid stand at the south ends of their
-# edges, so that both gates sit near the south edge within reach. With
-# hit_valid half-way up the east edge, the way to its gate ran 130 um north
-# and 140 um east, and one layout missed by 107 ps. On the east edge, the
-# reset reached ev_ready 21 ps late across the spine.
+# The core reset pin, ev_ready and hit_valid keep the places that the
+# integration datasheet gives them (section 2): the reset three quarters of
+# the way east on the south edge, and ev_ready and hit_valid at the south
+# ends of their edges.
 set reset_at [expr {0.75 * $width}]
 set gated_end 20.0
 

@@ -46,8 +46,8 @@ set regions [dict create \
     merge     [list [expr {$middle - $merge_reach}] [expr {$south_top + $pin_strip}] \
                     [expr {$middle + $merge_reach}] [expr {$north_base - $pin_strip}]]]
 set members [dict create \
-    west_band {u_event_input.* u_tag_fifo.* u_event_reset.*} \
-    east_band {u_hit_output.* u_hit_reset.*} \
+    west_band {u_event_input.* u_tag_fifo.*} \
+    east_band {u_hit_output.*} \
     merge     {merge* u_select.* u_lanes.* u_reg_core.* u_reg_mgmt.* u_core_reset.* u_mgmt_reset.*}]
 
 # Only registers keep their unit's name after synthesis. A gate therefore

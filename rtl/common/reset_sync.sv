@@ -12,16 +12,11 @@ module reset_sync (
   logic first;
   logic second;
 
-  // These are the only flops with an asynchronous reset. They stay out of
-  // the scan chains, since the kit has no scan flop of that kind.
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      first  <= 1'b0;
-      second <= 1'b0;
-    end else begin
-      first  <= 1'b1;
-      second <= first;
-    end
+  // Assertion goes through both flops as well as release, so the domain
+  // enters reset at a clock edge and its outputs never fall between edges
+  always_ff @(posedge clk) begin
+    first  <= rst_in_n;
+    second <= first;
   end
 
   // Test mode drives the reset straight from the pin

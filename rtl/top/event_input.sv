@@ -5,7 +5,6 @@
 module event_input (
   input  logic             core_clk,
   input  logic             rst_n,
-  input  logic             gate_rst_n,
   input  logic             scan_enable,
 
   input  logic             ev_valid,
@@ -82,8 +81,7 @@ module event_input (
     end
   end
 
-  // Gated by the reset so that no event is taken on the edge a reset arrives
-  assign ev_ready = ready_q & gate_rst_n;
+  assign ev_ready = ready_q;
 
   // ---------------------------------------------------------------------------
   // Input register

@@ -5,7 +5,6 @@
 module hit_output (
   input  logic             core_clk,
   input  logic             rst_n,
-  input  logic             gate_rst_n,
   input  logic             scan_enable,
 
   input  logic             lane_valid,
@@ -91,14 +90,13 @@ module hit_output (
     hit_id  <= lane_id;
   end
 
-  // Gated by the reset so that no beat is seen on the edge a reset arrives
-  assign hit_valid = valid_q & gate_rst_n;
+  assign hit_valid = valid_q;
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
 
-  beat_holds_credit: assert property (@(posedge core_clk) disable iff (!rst_n)
+  beat_holds_credit: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     lane_valid |-> (credits != 6'd0));
 
 endmodule

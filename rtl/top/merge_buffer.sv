@@ -148,13 +148,15 @@ module merge_buffer (
   // Checks
   // ---------------------------------------------------------------------------
 
-  write_into_free_slot: assert property (@(posedge core_clk) disable iff (!rst_n)
+  // The synchronized reset is unknown for its first edges after power-up,
+  // so the checks wait until it is known to be released
+  write_into_free_slot: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     entry_valid |-> ((slot_valid & write_slot) == '0));
 
-  pop_from_filled_slot: assert property (@(posedge core_clk) disable iff (!rst_n)
+  pop_from_filled_slot: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 
-  head_matches_slot: assert property (@(posedge core_clk) disable iff (!rst_n)
+  head_matches_slot: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     head_valid == (|(slot_valid & read_slot)));
 
 endmodule

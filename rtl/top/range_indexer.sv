@@ -37,8 +37,6 @@ module range_indexer (
   localparam int Banks = 8;
 
   logic                        core_rst_sync_n;
-  logic                        event_rst_sync_n;
-  logic                        hit_rst_sync_n;
   logic                        mgmt_rst_sync_n;
 
   logic                        lookup_enable;
@@ -109,23 +107,6 @@ module range_indexer (
     .rst_out_n (core_rst_sync_n)
   );
 
-  // The output gates get synchronizers of their own, placed beside the west
-  // and east output registers, because the main one fans out to the whole core
-  // and its delay would eat the port budgets.
-  reset_sync u_event_reset (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (event_rst_sync_n)
-  );
-
-  reset_sync u_hit_reset (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (hit_rst_sync_n)
-  );
-
   reset_sync u_mgmt_reset (
     .clk       (mgmt_clk),
     .rst_in_n  (mgmt_rst_n),
@@ -140,7 +121,6 @@ module range_indexer (
   event_input u_event_input (
     .core_clk           (core_clk),
     .rst_n              (core_rst_sync_n),
-    .gate_rst_n         (event_rst_sync_n),
     .scan_enable        (scan_enable),
     .ev_valid           (ev_valid),
     .ev_ready           (ev_ready),
@@ -274,7 +254,6 @@ module range_indexer (
   hit_output u_hit_output (
     .core_clk        (core_clk),
     .rst_n           (core_rst_sync_n),
-    .gate_rst_n      (hit_rst_sync_n),
     .scan_enable     (scan_enable),
     .lane_valid      (lane_valid_q),
     .lane_last       (lane_last_q),

@@ -64,8 +64,7 @@ module reg_mgmt (
     end
   end
 
-  // Gated by the reset so that reg_ack falls as soon as a reset arrives
-  assign reg_ack = ack_q & rst_n;
+  assign reg_ack = ack_q;
 
   // ---------------------------------------------------------------------------
   // Held request and read data
