@@ -32,8 +32,89 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Tree
 # -----------------------------------------------------------------------------
+set tree_options {}
+if {[info exists ::cts_buffer_distance]} { lappend tree_options -distance_between_buffers $::cts_buffer_distance }
 clock_tree_synthesis -buf_list $::cts_buffers -root_buf $::cts_root_buffer \
-    -max_skew $::cts_max_skew
+    -max_skew $::cts_max_skew {*}$tree_options
+
+# Where the builder puts a root buffer into a placement region whose
+# registers are not all that it clocks, every tree cell that clocks
+# registers outside its region leaves the region, and is set at the middle
+# of its loads, or beside the clock pin that drives it. In one 1.25 GHz top
+# the root buffer and the two below it went into the west band's region,
+# and the legalizer took the root 290 um from its pin into the die's
+# south-west corner.
+proc flow_middle_of_loads {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+proc flow_sink_groups {net} {
+    if {[info exists ::sink_groups($net)]} { return $::sink_groups($net) }
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst getFirstOutput]
+        if {![[$inst getMaster] isBlock] && $output ne "NULL" && [$output getNet] ne "NULL"
+            && [[$output getNet] getSigType] eq "CLOCK"} {
+            set groups [lsort -unique [concat $groups [flow_sink_groups [$output getNet]]]]
+        } else {
+            set groups [lsort -unique [concat $groups [list [$inst getGroup]]]]
+        }
+    }
+    set ::sink_groups($net) $groups
+}
+set misplaced_root 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        set root [$iterm getInst]
+        set output [$root getFirstOutput]
+        if {[$root getGroup] eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[flow_sink_groups [$output getNet]] ne [list [$root getGroup]]} { set misplaced_root 1 }
+    }
+}
+set freed {}
+foreach inst [expr {$misplaced_root ? [$block getInsts] : {}}] {
+    set group [$inst getGroup]
+    if {$group eq "NULL"} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    if {[flow_sink_groups [$output getNet]] eq [list $group]} continue
+    $group removeInst $inst
+    lappend freed $inst
+}
+if {[llength $freed]} {
+    for {set pass 0} {$pass < [llength $freed]} {incr pass} {
+        foreach inst $freed {
+            $inst setLocation {*}[flow_middle_of_loads [[$inst getFirstOutput] getNet]]
+        }
+    }
+    foreach inst $freed {
+        set input [lindex [lsearch -inline -all -not [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : "NULL"}}] NULL] 0]
+        if {$input eq "" || ![llength [$input getBTerms]]} continue
+        set box [[lindex [$input getBTerms] 0] getBBox]
+        $inst setLocation [$box xMin] [$box yMin]
+    }
+    detailed_placement
+    puts "cts: [llength $freed] tree cells taken out of their regions: [join [lmap inst $freed {$inst getName}] {, }]"
+}
 
 # A net is ungated if no clock gate lies between it and the clock port.
 proc flow_ungated {net} {
@@ -110,6 +191,21 @@ if {[info exists ::cts_balance_buffers]} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 flow_constraints
+
+# Where the level sets ::cts_keep_tree, every cell that drives a clock net
+# stays where the builder set it, out of reach of the repair's moves.
+if {[info exists ::cts_keep_tree]} {
+    set kept_tree_cells 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[[$output getNet] getSigType] ne "CLOCK"} continue
+        $inst setDoNotTouch 1
+        incr kept_tree_cells
+    }
+    puts "cts: $kept_tree_cells clock tree cells kept in place"
+}
 
 estimate_parasitics -placement
 repair_timing -setup

@@ -17,3 +17,12 @@ set ::cts_tree_blocks {lookup_bank}
 set ::cts_max_skew 63
 
 source flow/range_indexer/balance.tcl
+
+# Tree cells stand at most 100 um apart. In one 1.25 GHz build the trunk
+# ran unbuffered for up to 370 um, which left 0.40 ns of slew at the next
+# buffer against the 0.32 ns limit.
+set ::cts_buffer_distance 100
+
+# The repair moves cells off the supply rails that sag most. The tree's
+# cells stay where the builder set them.
+set ::cts_keep_tree 1
