@@ -25,15 +25,21 @@ the fix now in the specification, and the test or run that covers it.
    DR-2  serious  A list write that never wins its SRAM under  SRAM writes are posted with a pending bit    Bench run ``updates``
                   traffic holds ``reg_ack`` low, so the        per bank; SRAM reads are made with lookups
                   enable bit cannot be cleared                 disabled (interface section 4.3)
-   DR-3  serious  Hit credits granted during bank              Credits count from the first cycle after     Bench run ``core_reset``
-                  initialization are lost and the link hangs   the release; both ends share the core reset
+   DR-3  serious  Hit credits granted during bank              Credits count from the third ``core_clk``    Bench run ``core_reset``
+                  initialization are lost and the link hangs   edge after ``core_rst_n`` rises, or the
+                                                               fourth, and the counting stage grants none
+                                                               before the fourth (interface section 1.1)
    DR-4  serious  One stall register either livelocks a        Front hold and full hold (specification      Bench run ``multiword``; pipeline model
                   multi-word list or overflows the hit FIFO    section 3.4)
    DR-5  serious  After a management reset the next request    Core side accepts only when idle with done   Bench run ``mgmt_reset``
                   takes the old access's acknowledge           low; abandoned access ends silently
-   DR-6  serious  A handshake output stays high in the cycle   ``ev_ready``, ``hit_valid`` and ``reg_ack``  Bench runs ``core_reset`` and
-                  a reset arrives and a transfer is lost       are gated by the asynchronously asserted     ``mgmt_reset``
-                                                               reset
+   DR-6  serious  A handshake output stays high in the cycle   Both resets are synchronized on assertion    Bench runs ``core_reset`` and
+                  a reset arrives and a transfer is lost       as well as on release, and every output      ``mgmt_reset``
+                                                               comes from a flop. ``ev_ready``,
+                                                               ``hit_valid`` and ``reg_ack`` fall just
+                                                               after the third edge of their clock, and a
+                                                               transfer up to that edge is taken
+                                                               (interface section 1)
    DR-7  serious  A 120 um bank exceeds 52% utilization after  Outline from the routed cell area at RTL     Utilization script, first full pass
                   scan, hold buffers and layout growth         freeze, about 126 um
    DR-8  serious  The drop along the bank's M5 between via     Top M8 straps at 10 um or less with a stack  Sign-off ``ir`` items at both levels

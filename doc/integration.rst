@@ -57,11 +57,8 @@ groups are listed below.
                                                                  from the west corner
    ======================================== ===== ====== ===== ==============================================
 
-The core reset stands apart because it gates ``ev_ready`` in the west band and
-``hit_valid`` in the east band in the cycle in which it arrives, and those two
-pins stand at the south ends of their edges so that both gates are within its
-reach. The widths and
-meanings of the ports are those of the interface datasheet (section 2).
+The widths and meanings of the ports are those of the interface datasheet
+(section 2).
 
 Each bank has all its signal pins on M5 on the edge that faces the top's
 spine, and its supply pins on M5. The top places the bottom row R0 and
@@ -121,10 +118,11 @@ sign-off command's limit.
 4 Resets
 ========
 
-Both resets are active low, assert asynchronously and may be asserted alone,
-in any order and at any time. Each is released through reset synchronizers of
-its own clock domain, which ``scan_mode`` bypasses. The synchronizers are
-listed below.
+Both resets are active low and may be asserted alone, in any order and at
+any time, with no relation to either clock. Each pin is sampled by one reset
+synchronizer of its own clock domain, two flops without a reset that take
+the pin's level on assertion as well as on release. ``scan_mode`` bypasses
+it. The synchronizers are listed below.
 
 .. table:: Reset synchronizers
 
@@ -133,23 +131,31 @@ listed below.
    ============== ================== ============== ==========================================
    ``core_rst_n`` ``u_core_reset``   ``core_clk``   the top's core units and the eight banks,
                                                     which register it once more
-   ``core_rst_n`` ``u_event_reset``  ``core_clk``   the ``ev_ready`` gate in the west band
-   ``core_rst_n`` ``u_hit_reset``    ``core_clk``   the ``hit_valid`` gate in the east band
-   ``mgmt_rst_n`` ``u_mgmt_reset``   ``mgmt_clk``   the management side and the ``reg_ack``
-                                                    gate
+   ``mgmt_rst_n`` ``u_mgmt_reset``   ``mgmt_clk``   the management side of the register port
    ============== ================== ============== ==========================================
 
-Each synchronizer releases two edges of its clock after the pin rises. Every
-other flop has a synchronous reset or none. The reset pins are timed as
-asynchronous inputs, bounded to one period of their own clock (889 ps or
-800 ps by grade, and 5 ns, 10 ns in shift) without a hold check.
+Each synchronizer's output follows the pin two edges of its clock later, in
+both directions, and every other flop has a synchronous reset or none. No
+output is gated by a reset, so a neighbour that keeps running through a
+reset of the indexer sees every output change only just after an edge of
+its own clock. ``ev_ready``, ``hit_valid``, ``hit_last`` and ``hit_count``
+fall just after the third ``core_clk`` edge after ``core_rst_n`` falls, and
+``reg_ack`` just after the third ``mgmt_clk`` edge after ``mgmt_rst_n``
+falls, or one edge later when the pin changes within the setup and hold
+window of the synchronizer's first flop. A transfer completed up to that
+edge is taken. The outcome of each transfer, the minimum pulse width and the
+power-up rule that the chip's reset drivers must meet are given in the
+interface datasheet (section 1).
 
-The hit credit counter counts credits from the third ``core_clk`` edge after
-``core_rst_n`` rises. The counting stage beyond the hit link must therefore
-share the core reset and synchronize it in the same way, or grant its first
-credits no earlier than that edge (interface datasheet, section 1.1). After
-the core reset the banks clear their tables for 256 core cycles, during
-which ``ev_ready`` stays low.
+The reset pins reach only the first flop of their synchronizer and, in test
+mode, its bypass. They are timed as asynchronous inputs, bounded to one
+period of their own clock (889 ps or 800 ps by grade, and 5 ns, 10 ns in
+shift) without a hold check.
+
+The counting stage beyond the hit link must keep to the interface
+datasheet's rule for its first hit credit after the core reset (section
+1.1). After the core reset the banks clear their tables for 256 core cycles,
+during which ``ev_ready`` stays low.
 
 5 Port budgets
 ==============
@@ -178,11 +184,11 @@ driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 The event link, hit link and register port budgets are the specification's
 limits. The constraints derive them from the grade's period at 40% and 65%,
 and round the 1.125 GHz event link up to 356 ps, 1 ps above the limit. The
-hit link leaves 284 ps inside the block at 1.125 GHz and 253 ps at 1.25 GHz, so its outputs come from
-flops at the east edge through the reset gate alone, and ``hit_credit`` goes
-straight into a flop. In functional mode ``scan_enable`` and ``scan_mode`` are
-held low by case analysis, which also holds both ends of every scan chain
-low. Every budget was met at sign-off in runs 52 and 54.
+hit link leaves 284 ps inside the block at 1.125 GHz and 253 ps at 1.25 GHz,
+so its outputs come straight from flops at the east edge, and ``hit_credit``
+goes straight into a flop. In functional mode ``scan_enable`` and
+``scan_mode`` are held low by case analysis, which also holds both ends of
+every scan chain low. Every budget was met at sign-off in runs 52 and 54.
 
 6 Power
 =======
@@ -309,8 +315,8 @@ SS and hold by 8.4 ps at FF.
 10 Scan
 =======
 
-Every flop but those of the reset synchronizers is a scan flop, and
-every clock gate opens in shift through ``scan_enable``. The chains are
+Every flop is a scan flop, and every clock gate opens in shift through
+``scan_enable``. The chains are
 listed below.
 
 .. table:: Scan chains

@@ -22,47 +22,94 @@ other.
 
 .. table:: Clocks and resets
 
-   ============== ===== ==================================================
+   ============== ===== =========================================================
    Port           Dir   Description
-   ============== ===== ==================================================
+   ============== ===== =========================================================
    ``core_clk``   in    Core clock, 1.125 GHz (889 ps); 100 MHz in shift
    ``mgmt_clk``   in    Management clock, 200 MHz (5 ns); 100 MHz in shift
-   ``core_rst_n`` in    Core reset, active low, asynchronous assertion
-   ``mgmt_rst_n`` in    Management reset, active low, asynchronous assertion
-   ============== ===== ==================================================
+   ``core_rst_n`` in    Core reset, active low, asynchronous to ``core_clk``
+   ``mgmt_rst_n`` in    Management reset, active low, asynchronous to ``mgmt_clk``
+   ============== ===== =========================================================
 
-Each reset is synchronized inside the top (asynchronous assertion, release two
-edges of its own clock later) and acts on its own domain only. The resets may
-be asserted in any order and at any time, and either may be asserted alone.
+Each reset pin is sampled by a synchronizer of two flops on its own clock, on
+assertion as well as on release, and acts on its own domain only. A domain
+therefore enters and leaves reset at a rising edge of its clock, and every
+output changes only just after a rising edge of its own clock, during a reset
+too. ``scan_mode`` bypasses the synchronizers. The resets may be asserted in
+any order and at any time, and either may be asserted alone.
+
+The edges of a reset are counted on its own clock, from edge 1, the first
+rising edge after the pin changes. A change within the setup and hold window
+of the synchronizer's first flop before edge 1 can be taken one edge later,
+and every edge of that reset given below then moves one edge later. The edges
+are listed below.
+
+.. table:: Reset edges
+
+   ==== =============================================== ===========================================
+   Edge Reset pin falls                                 Reset pin rises
+   ==== =============================================== ===========================================
+   1    The synchronizer takes the low level            The synchronizer takes the high level
+   2    The synchronized reset is low                   The synchronized reset is high
+   3    The domain's top flops take the reset, and its  The domain's top flops leave reset
+        outputs fall just after this edge
+   4    A neighbour first samples the outputs low.      Each bank leaves reset
+        Each bank takes the core reset
+   ==== =============================================== ===========================================
+
+A reset must be held low across at least two rising edges of its own clock to
+be sure of taking effect. A shorter pulse may be missed. The synchronizer
+flops have no reset, so after power-up the outputs of a domain are undefined
+until the third rising edge of its clock with the reset low. At power-up each
+reset must therefore be held low for at least three rising edges of its clock
+with the clock running.
 
 1.1 Core reset
 --------------
 
-While the core reset is asserted, and until every bank has finished its
-initialization, the following holds.
+``ev_ready``, ``hit_valid``, ``hit_last`` and ``hit_count`` fall together
+just after edge 3 of the core reset, so the neighbours first sample them low
+at edge 4. From edge 3 until every bank has finished its initialization, the
+following holds.
 
 * ``ev_ready`` is low, so no event is accepted.
-* ``hit_valid`` is low, and credits on ``hit_credit`` are ignored.
+* ``hit_valid`` is low, and ``hit_last`` and ``hit_count`` are zero.
 * A register request is not acknowledged. A request that is pending when the
   core reset is released is performed after initialization.
 
-The output gating asserts asynchronously, so ``ev_ready`` and ``hit_valid`` are
-already low in the cycle in which the reset arrives. All events in flight, all
-table contents, the lookup enable bit, the credit counter and the sticky
-overflow bit are lost. After the release each bank clears every table entry
+Up to edge 3 both links work as usual. A transfer completed at edge 1, 2 or 3
+meets the outcome listed below.
+
+.. table:: Transfers at the first edges of the core reset
+
+   ========================================== ==============================================
+   Transfer at edge 1, 2 or 3                 Outcome
+   ========================================== ==============================================
+   Event (``ev_valid`` and ``ev_ready`` high) Taken by the indexer, then lost with the rest
+                                              of the in-flight state, so it gives no beat
+   Beat (``hit_valid`` high)                  A whole beat, which the counting stage takes
+                                              as usual
+   Credit (``hit_credit`` high)               Lost when the counter clears at edge 3
+   ========================================== ==============================================
+
+All events in flight, all table contents, the lookup enable bit, the credit
+counter and the sticky overflow bit are lost at edge 3, and each bank takes
+the reset at edge 4. After the release each bank clears every table entry
 (section 4.4), which takes 256 core cycles plus the synchronizer delay. Once
 the last bank has finished, ``ev_ready`` rises when lookups are enabled, and
 the first register request is taken.
 
-The hit credit counter is zero while the core reset is asserted and counts
-credits from the first cycle after the synchronized release, which is the
-third ``core_clk`` edge after ``core_rst_n`` rises, during initialization too.
-The counting stage beyond the hit link must therefore share the core reset
-and synchronize it in the same way, or grant its first credits no earlier
-than that edge.
+The top leaves reset at the third ``core_clk`` edge after ``core_rst_n``
+rises, and each bank one edge later. The hit credit counter stays at zero
+from edge 3 of the reset. It counts ``hit_credit`` from the third
+``core_clk`` edge after ``core_rst_n`` rises, or the fourth if the rise falls
+within the synchronizer's setup and hold window, during initialization too.
+A credit sampled at an earlier edge is dropped. The counting stage grants no
+credit before the fourth ``core_clk`` edge after ``core_rst_n`` rises at the
+indexer's pin.
 
 An access that the core side completed less than about two ``mgmt_clk``
-cycles before the core reset arrived can still be acknowledged, during the
+cycles before edge 3 of the core reset can still be acknowledged, during the
 reset or in the first ``mgmt_clk`` cycles after its release, because its
 done level was already on its way to the management side. Its effect is lost
 with the rest of the core state. Which of the two outcomes a request meets
@@ -71,15 +118,26 @@ when the core reset arrives close to its completion is not specified.
 1.2 Management reset
 --------------------
 
-While the management reset is asserted, ``reg_ack`` is low and ``reg_req`` is
-ignored. The gating of ``reg_ack`` asserts asynchronously. An access that had
-already reached the core domain is completed there without an acknowledge: a
-write is performed, and a read returns nothing. The first request after the
-release is taken normally, even while the abandoned access is still waiting
-for its SRAM cycle. It is then performed after the abandoned one, and its own
-acknowledge and read data are returned. Events and hits are not affected. A
-master that holds ``reg_req`` high across a management reset makes a new
-request at the release, so a write is then performed twice.
+``reg_ack`` falls just after edge 3 of the management reset, so a master
+first samples it low at edge 4. An access acknowledged at edge 1, 2 or 3 is
+complete, and ``reg_rdata`` is valid with it. From edge 3 until the
+management side leaves reset, at the third ``mgmt_clk`` edge after
+``mgmt_rst_n`` rises, ``reg_ack`` is low and ``reg_req`` is ignored.
+
+A request taken at edge 1 or 2 can still pass to the core domain before edge
+3. An access that had already reached the core domain is completed there
+without an acknowledge: a write is performed, and a read returns nothing. An
+access that had not yet reached the core domain is dropped, so whether an
+access cut by the reset is performed is free. ``reg_rdata`` can load at edge
+3, the edge at which ``reg_ack`` falls, and holds from then until the next
+acknowledge.
+
+The first request after the release is taken normally, even while the
+abandoned access is still waiting for its SRAM cycle. It is then performed
+after the abandoned one, and its own acknowledge and read data are returned.
+Events and hits are not affected. A master that holds ``reg_req`` high across
+a management reset makes a new request at the release, so a write can then
+be performed twice.
 
 2 Top ports
 ===========
@@ -124,9 +182,9 @@ no meaning.
 --------------
 
 An event is accepted on a rising edge of ``core_clk`` at which ``ev_valid``
-and ``ev_ready`` are both high. ``ev_ready`` comes from a flop and does not
-depend on ``ev_valid`` in the same cycle. It is high only when all of the
-following hold:
+and ``ev_ready`` are both high. ``ev_ready`` comes straight from a flop and
+does not depend on ``ev_valid`` in the same cycle. It is high only when all
+of the following hold:
 
 * the lookup enable bit is set and no bank is initializing,
 * every bank's input queue has a free entry,
@@ -153,16 +211,15 @@ The top holds a credit counter of six bits. A beat is sent only while the
 counter is above zero, and each beat takes one credit. ``hit_credit`` high in
 a cycle returns one credit. A credit that would take the counter past 63 is
 dropped and sets the sticky ``CREDIT_OVERFLOW`` bit of the status register.
-The counter is zero while the core reset is asserted (section 1.1). At one
-event a cycle, a counting stage that returns each credit R cycles after the
-beat's ``hit_valid`` needs at least 4 + R credits in use. ``hit_valid``,
-``hit_last``, ``hit_tag``, ``hit_count`` and ``hit_id`` come from flops at the
-east edge, ``hit_valid`` through the core reset's gate alone. While
-``hit_valid`` is low, ``hit_last`` and ``hit_count`` are zero, and
-``hit_tag`` and ``hit_id`` hold their last values.
+At one event a cycle, a counting stage that returns each credit R cycles
+after the beat's ``hit_valid`` needs at least 4 + R credits in use. The
+counter is cleared by the core reset, and the first credit that the counting
+stage may grant after it follows the rule of section 1.1.
 
-The counting stage may grant its credits at any time, one per cycle, from the
-first cycle after the core reset's release.
+``hit_valid``, ``hit_last``, ``hit_tag``, ``hit_count`` and ``hit_id`` come
+straight from flops at the east edge. While ``hit_valid`` is low,
+``hit_last`` and ``hit_count`` are zero, during a core reset too, and
+``hit_tag`` and ``hit_id`` hold their last values.
 
 2.3 Register port
 -----------------
@@ -173,9 +230,10 @@ is high. The top raises ``reg_ack`` when the access has completed, and
 ``reg_rdata`` is valid while ``reg_ack`` is high. The master then drops
 ``reg_req``, the top drops ``reg_ack`` one or two ``mgmt_clk`` cycles later,
 and the master raises ``reg_req`` again only after ``reg_ack`` has fallen.
-``reg_ack`` and ``reg_rdata`` come from flops. ``reg_rdata`` holds its last
-value while ``reg_ack`` is low, and is zero after a write. Only one access is outstanding.
-Unmapped reads return zero, and unmapped writes are ignored.
+``reg_ack`` and ``reg_rdata`` come straight from flops. ``reg_rdata`` is zero
+after a write, and holds its value while ``reg_ack`` is low, except at a
+management reset (section 1.2). Only one access is outstanding. Unmapped
+reads return zero, and unmapped writes are ignored.
 
 An access to a top register or a flop table is acknowledged within about 16
 ``mgmt_clk`` cycles. An access to an SRAM region can wait longer, as section
@@ -281,8 +339,8 @@ word k (0 for half 0) and writes no SRAM. A write to the last used word (node
 word 6, or half 1) writes the whole row in one SRAM cycle, from the staging
 words below it and the write data. The row address of a lower-word write is
 not used. The staging register is shared by all SRAMs of the bank and is not
-cleared by a commit, so software writes every lower word of a row before its
-last word.
+cleared by a commit, nor by the core reset, so software writes every lower
+word of a row before its last word.
 
 A commit is posted. It is acknowledged once it sits in the bank's
 pending-write register, and the bank's ``PENDING`` bit stays set until the
@@ -330,13 +388,23 @@ listed below.
    Credit at the limit                     At 63 credits a returned credit is dropped and sets
                                            ``CREDIT_OVERFLOW``. A beat sent in the same cycle
                                            takes one credit first, so the counter then stays
-                                           at 63 and nothing is dropped.
-   Core reset alone in mid-traffic         Section 1.1. A register request pending at the
-                                           reset is performed after initialization, even if it
-                                           had been performed before the reset, or, if it had
-                                           completed just before the reset, acknowledged with
-                                           its effect lost. Which of the two is free.
-   Management reset alone                  Section 1.2.
+                                           at 63 and nothing is dropped. A credit and a beat
+                                           meet when ``hit_credit`` is sampled high at the
+                                           edge before the one after which ``hit_valid`` is
+                                           high.
+   Core reset alone in mid-traffic         Section 1.1. An event or beat transferred at an
+                                           edge up to the one after which ``ev_ready`` and
+                                           ``hit_valid`` fall is taken, and the event is lost
+                                           with the in-flight state. A register request
+                                           pending at the reset is performed after
+                                           initialization, even if it had been performed
+                                           before the reset, or, if it had completed just
+                                           before the reset, acknowledged with its effect
+                                           lost. Which of the two is free.
+   Management reset alone                  Section 1.2. An access acknowledged at an edge up
+                                           to the one after which ``reg_ack`` falls is
+                                           complete. Whether an access cut by the reset is
+                                           performed is free.
    First access after the core reset       The first event is accepted on the first edge at
                                            which ``ev_ready`` is high. The first register
                                            request waits for initialization.
@@ -353,8 +421,10 @@ With no back-pressure the last beat of an event leaves 14 core cycles after
 the edge at which the event was accepted (limit 16). The sustained rate is
 one event a cycle for events whose lists are one word long, with at most four
 hits in each bank and eight in the event, while credits are available. Each
-extra list word stalls its bank for one cycle, and an event with more than
-eight hits needs one more beat for each further eight.
+extra list word stalls its bank for one cycle. A beat takes at most one entry
+of four IDs from each bank and at most eight IDs, so an event with more than
+four hits in a bank, or more than eight in all, needs more than one beat, and
+each further beat leaves a cycle later.
 
 7 Bank ports
 ============

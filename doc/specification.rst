@@ -59,18 +59,26 @@ crossing (section 4.6).
 2.2 Resets
 ----------
 
-``core_rst_n`` and ``mgmt_rst_n`` each pass through a reset synchronizer
-(asynchronous assertion, release after two edges of the domain's clock),
-which ``scan_mode`` bypasses. Every other flop has a synchronous reset or
-none, because ASAP7 has no scan flop with an asynchronous reset. The
+``core_rst_n`` and ``mgmt_rst_n`` each pass through a reset synchronizer of
+two flops on the domain's clock, which take the pin's level on assertion as
+well as on release. The synchronized reset falls two edges after the pin
+falls and rises two edges after it rises, so each domain enters and leaves
+reset at a clock edge. ``scan_mode`` bypasses the synchronizer, so that in
+test mode the pin drives the reset directly. No flop has an asynchronous
+reset, because ASAP7 has no scan flop with one. The synchronizer flops have
+no reset, and every other flop has a synchronous reset or none. The
 synchronized core reset is registered once more in each bank, so a bank
-leaves reset one cycle after the top. Its initializing flag resets to one,
-which keeps the top from sending events or register requests in that cycle.
+enters and leaves reset one cycle after the top. Its initializing flag
+resets to one, which keeps the top from sending events or register requests
+in that cycle.
 
-``ev_ready``, ``hit_valid`` and ``reg_ack`` are each ANDed with their
-domain's synchronized reset. The synchronizer's output falls as soon as the
-reset is asserted, so none of these outputs stays high in the cycle in which
-the reset arrives.
+``ev_ready``, ``hit_valid`` and ``reg_ack`` come straight from flops with a
+synchronous reset, and no output of the top reaches a reset through logic.
+They fall, together with ``hit_last`` and ``hit_count``, just after the edge
+at which the domain's top flops take the synchronized reset, and a transfer
+completed up to that edge is an ordinary transfer at the port. The edges,
+the outcome of each transfer, the minimum pulse width and the power-up rule
+are given in the interface datasheet, section 1.
 
 2.3 Clock trees
 ---------------
@@ -246,8 +254,8 @@ three-bit credit counter, six after reset, which falls at acceptance and
 rises on edge 4 from the bank's ``lookup_credit``. The tag FIFO is counted
 the same way with 32 credits, returned when its tag is popped on edge 13.
 ``ev_ready`` is worked out for both values of ``ev_valid`` ahead of the edge,
-so the late ``ev_valid`` only selects between them. The ``ev_ready`` gate has
-its own reset synchronizer beside the event input register.
+so the late ``ev_valid`` only selects between them. ``ev_ready`` is driven
+by its flop alone.
 
 4.2 Merge
 ---------
@@ -269,13 +277,13 @@ so the bank's counter sees it on edge 14.
 4.3 Hit link
 ------------
 
-The east output register (edge 14) drives the ``hit_`` ports through the
-reset gate alone, which takes its own reset synchronizer beside the register.
-``hit_credit`` goes straight into a flop at the east edge, and the six-bit
-counter stands beside it. The counter falls by one for each beat loaded into
-the output register and rises by the returned credit. The select stage in
-the spine issues a beat only while the counter plus the credit in the input
-flop exceeds the beats in the select and lane registers (zero to two).
+The east output register (edge 14) drives the ``hit_`` ports straight from
+its flops. ``hit_credit`` goes straight into a flop at the east edge, and the
+six-bit counter stands beside it. The counter falls by one for each beat
+loaded into the output register and rises by the returned credit. The select
+stage in the spine issues a beat only while the counter plus the credit in
+the input flop exceeds the beats in the select and lane registers (zero to
+two).
 
 The hit link's credit loop runs from the select (edge 12) through the output
 register (edge 14), the counting stage's R cycles, the credit flop and the
@@ -345,8 +353,7 @@ holds six entries and runs at one event a cycle.
 ======================
 
 The design has two modes: functional (``func``) and scan shift (``shift``,
-both clocks at 100 MHz). Every flop but the reset synchronizers' is a scan
-flop. Each bank has four chains and the top has two core chains and one
+both clocks at 100 MHz). Every flop is a scan flop. Each bank has four chains and the top has two core chains and one
 management chain. No chain mixes clocks, and no chain ends on a
 synchronizer's first stage. Clock gates are instantiated through a wrapper on
 the kit's ICG cell, with ``scan_enable`` on the test enable, so every
@@ -530,9 +537,9 @@ path from the top, and the bank gives them half the period, as in shift.
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5%
 OCV on cells and nets. The SRAMs have a typical view only and are derated
 10%. The hit link leaves 889 - 578 - 27 = 284 ps inside the block, so the
-``hit_`` outputs come from flops at the east edge through the reset gate
-alone, and ``hit_credit`` goes straight into a flop. SLVT is at most 32% of
-the cells at each level.
+``hit_`` outputs come straight from flops at the east edge, and
+``hit_credit`` goes straight into a flop. SLVT is at most 32% of the cells at
+each level.
 
 9.1 Repair margins
 ------------------
@@ -617,9 +624,9 @@ clock-to-output (about 110 ps at SS) and a pin buffer (25 to 70 ps), and an
 input a pin buffer and a flop's setup (about 35 ps), so 73 to 118 ps of an
 output's share and 148 to 193 ps of an input's are left for the wire and the
 register's clock against the mean arrival. The hit link has the same split,
-with the ``hit_`` outputs taken from flops at the east edge through the
-reset gate alone and ``hit_credit`` into a flop. The event link keeps 40%
-outside, 320 ps, and 453 ps inside. On the routed layouts of release 1.1 at
+with the ``hit_`` outputs taken straight from flops at the east edge and
+``hit_credit`` into a flop. The event link keeps 40% outside, 320 ps, and
+453 ps inside. On the routed layouts of release 1.1 at
 800 ps, the bank's ports kept 27.9 ps (run 55) and the hit link 0.4 ps
 (run 56), because the east output register is clocked 77.5 ps after the
 early arrival of the reference register.
