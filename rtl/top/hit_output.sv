@@ -96,7 +96,17 @@ module hit_output (
   // Checks
   // ---------------------------------------------------------------------------
 
-  beat_holds_credit: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The reset synchronizer's flops have no reset, so the check starts once
+  // the reset has been seen
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  beat_holds_credit: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
     lane_valid |-> (credits != 6'd0));
+`endif
 
 endmodule

@@ -148,15 +148,24 @@ module merge_buffer (
   // Checks
   // ---------------------------------------------------------------------------
 
-  // The synchronized reset is unknown for its first edges after power-up,
-  // so the checks wait until it is known to be released
-  write_into_free_slot: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The reset synchronizer's flops have no reset, so after power-up the unit
+  // can run from any state for two edges before its reset arrives. The
+  // checks start once the reset has been seen.
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  write_into_free_slot: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
     entry_valid |-> ((slot_valid & write_slot) == '0));
 
-  pop_from_filled_slot: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  pop_from_filled_slot: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
     pop |-> head_valid);
 
-  head_matches_slot: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  head_matches_slot: assert property (@(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1)
     head_valid == (|(slot_valid & read_slot)));
+`endif
 
 endmodule

@@ -180,7 +180,7 @@ constraints, and take their core period from `constraints/core_period.sdc`
 | `make flat-timing` | both levels timed flat, each bank copy with its own parasitics; `flat-timing-bad` must fail |
 | `make power-groups` | power of each sign-off run of the grade by clock network, registers, combinational cells and macros, summed against the run's total; `power-groups-bad` must fail |
 | `make power-sources` | copies the top's bump feed points and its landings on the bank into the sign-off configurations |
-| `make tb`, `make tb-xcheck` | every testbench run in Verilator at the grade's period, with the crossing phases of each run; the four-state check (`tb-xcheck-bad` must fail); `tb-period-bad` must see the bench's period check fail |
+| `make tb`, `make tb-xcheck` | every testbench run in Verilator at the grade's period, with the crossing phases of each run; the four-state check (`tb-xcheck-bad` must fail); `tb-period-bad` must see the bench's period check fail; `tb-reset-entry-bad` must see the reset runs fail on a copy of the RTL whose resets gate the outputs between clock edges |
 | `make model` | the protocol models (outside CI) |
 
 `build/` is a link to a folder outside the checkout, made by hand. The
