@@ -886,7 +886,7 @@ module range_indexer_tb;
     for (int bank = 0; bank < BANKS; bank++)
       sram_posted[bank] = 1'b0;
     repeat (3) @(posedge mgmt_clk);
-    output_checks = 1'b1;
+    #0.05 output_checks = 1'b1;  // from edge 4: until edge 3 the outputs are undefined
     @(posedge mgmt_clk);
     #0.3;
     mgmt_reset_release();
