@@ -16,7 +16,8 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} { flow_layers }
 # of the registers keep their hold checks either way.
 set ::scan_first_chain  32
 set ::scan_chain_clocks {core_clk core_clk mgmt_clk}
-set ::scan_not_last     {*_sync.first*}
+# No chain ends on the first flop of a synchronizer, of a bit or of a reset.
+set ::scan_not_last     {*_sync.first* *_reset.first*}
 set ::scan_order        gated
 # The top's chains meet their scan ports through gates on scan_mode, as the
 # banks' chains do in the RTL, since a chain's ends can lie anywhere in the
