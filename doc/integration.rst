@@ -89,27 +89,28 @@ count from the mean clock arrival at the port registers, so the top's
 insertion delay is part of the interface. The bank's Liberty views carry the
 bank's own insertion delay.
 
-The clock latency figures of the signed-off layouts of release 1.1 (runs 51
-and 52) are listed below, from the clock report and flat timing. Arrivals are at the SS
-corner without derates, counted from the clock pin.
+The clock latency figures of the signed-off 1.125 GHz layouts of release 2.2
+(runs 125 and 127) are listed below, from the clock report and flat timing,
+both made in the same ``make signoff``. Arrivals are at the SS corner without
+derates, counted from the clock pin.
 
 .. table:: Clock latency and skew
 
    ============ ============= ====== ========================================= ====================
    Clock        Level         Corner Figure                                    Source
    ============ ============= ====== ========================================= ====================
-   ``core_clk`` top           SS     register arrivals 465 to 518 ps, mean     clock report
-                                     489 ps (52.6 ps of register skew)
-   ``core_clk`` top           SS     bank clock pins 274 to 296 ps             clock report
-   ``core_clk`` top           SS     port register skew 26.8 ps or less        sign-off (clocks)
+   ``core_clk`` top           SS     register arrivals 458 to 504 ps, mean     clock report
+                                     480 ps (46.2 ps of register skew)
+   ``core_clk`` top           SS     bank clock pins 274 to 293 ps             clock report
+   ``core_clk`` top           SS     port register skew 15.9 ps               sign-off (clocks)
                                      (limit 44.5 ps)
-   ``core_clk`` top and banks SS     mean of all registers 533 ps, of the      flat timing
-                                     top's 531 ps, with derates
-   ``core_clk`` top and banks FF     mean of all registers 328 ps, of the      flat timing
-                                     top's 334 ps, with derates
-   ``core_clk`` bank          SS     register arrivals 192 to 208 ps, mean     clock report
-                                     202 ps (16.4 ps of register skew)
-   ``mgmt_clk`` top           SS     register arrivals 117 to 133 ps           clock report
+   ``core_clk`` top and banks SS     mean of all registers 522 ps, of the      flat timing
+                                     top's 521 ps, with derates
+   ``core_clk`` top and banks FF     mean of all registers 318 ps, of the      flat timing
+                                     top's 318 ps, with derates
+   ``core_clk`` bank          SS     register arrivals 186 to 201 ps, mean     clock report
+                                     194 ps (15.3 ps of register skew)
+   ``mgmt_clk`` top           SS     register arrivals 135 to 146 ps           clock report
    ============ ============= ====== ========================================= ====================
 
 No requirement bounds the register skew. The port skew is held to the
@@ -321,13 +322,13 @@ listed below.
 
 .. table:: Scan chains
 
-   ========== ================================== ============ ==========================
+   ========== ================================== ============ =====================================
    Top chain  Runs through                       Clock        Length
-   ========== ================================== ============ ==========================
+   ========== ================================== ============ =====================================
    0 to 31    bank b chain c, as chain 4b + c    ``core_clk`` 1,656 flops (run 51)
-   32, 33     the top's core flops               ``core_clk`` 2,409 and 2,410 flops (run 52)
-   34         the top's management flops         ``mgmt_clk`` 86 flops (run 52)
-   ========== ================================== ============ ==========================
+   32, 33     the top's core flops               ``core_clk`` 2,410 and 2,411 flops (runs 127, 128)
+   34         the top's management flops         ``mgmt_clk`` 88 flops (runs 127, 128)
+   ========== ================================== ============ =====================================
 
 No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
 test ports are listed below.
@@ -346,7 +347,7 @@ test ports are listed below.
 
 Both clocks run at 100 MHz in shift. ``make LEVEL-scan-flush`` shifts a
 pattern through every chain of a level's final netlist, and did so for both
-levels of both revisions on the layouts of release 1.1 (runs 51 to 54).
+levels of both revisions at both grades on the layouts of runs 125 to 132.
 Bank chain c runs from ``scan_in[c]`` to ``scan_out[c]`` of the bank, and
 the ECO revision's four counter flops join bank chain 1, which then holds
 1,660 flops. Capture and test patterns are not
@@ -397,13 +398,13 @@ The sign-off figures of both grades are listed below.
    ====================== ========================= ========================= ==============
    Figure                 1.125 GHz                 1.25 GHz                  Runs
    ====================== ========================= ========================= ==============
-   Bank setup, hold       +30.1 ps, +8.7 ps         +22.3 ps, +10.8 ps        88, 85
-   ECO bank setup, hold   +30.1 ps, +6.4 ps             +22.3 ps, +10.7 ps        90, 84
-   Top setup, hold        +11.1 ps, +9.6 ps             +20.8 ps, +8.9 ps         89, 86
-   Port register skew     bank 7.0, top 19.1 ps     bank 8.7, top 19.5 ps     88, 89, 85, 86
-   Bank power             39.43 mW                  43.64 mW                  88, 85
-   Top power              317.85 mW                 352.15 mW                 89, 86
-   Static IR drop         0.47%, 0.985%               0.521%, 1.091%            88, 89, 85, 86
+   Bank setup, hold       +30.1 ps, +8.7 ps         +22.3 ps, +10.8 ps        125, 126
+   ECO bank setup, hold   +30.1 ps, +6.4 ps         +22.3 ps, +10.7 ps        129, 130
+   Top setup, hold        +9.5 ps, +7.7 ps          +19.5 ps, +8.1 ps         127, 128
+   Port register skew     bank 7.0, top 22.6 ps     bank 8.7, top 9.3 ps      125 to 128
+   Bank power             39.43 mW                  43.64 mW                  125, 126
+   Top power              317.89 mW                 351.95 mW                 127, 128
+   Static IR drop         0.47%, 0.985%             0.521%, 1.091%            125 to 128
    ====================== ========================= ========================= ==============
 
 The sign-off command judges power and IR drop of both grades on the same

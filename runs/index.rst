@@ -139,6 +139,32 @@ Later runs are listed below.
    105 range_indexer 2.1 whole run, 1.125 ECO   sign-off     +11.1   0        +9.6     0        0     20,094    3,275
    106 range_indexer 2.1 whole run, 1.25 ECO    sign-off     +20.8   0        +8.9     0        0     19,818    3,395
    107 range_indexer ECO frozen start, third    frozen only  n/a     n/a      n/a      n/a      n/a   20,094    3,275
+   108 range_indexer reset pins at mean arrival route        -115.9  n/a      n/a      0        n/a   n/a       n/a
+   109 range_indexer reset pins at ideal edge   partial      +14.6   n/a      +4.9     0        n/a   n/a       n/a
+   110 range_indexer reset pins, 1.25 GHz       partial      -21.3   n/a      -4.8     0        n/a   n/a       n/a
+   111 range_indexer tree cells 100 um apart    partial      +4.0    n/a      +7.2     0        n/a   n/a       n/a
+   112 range_indexer tree 100 um, 1.25 GHz      partial      +10.9   n/a      -26.2    0        n/a   n/a       n/a
+   113 range_indexer tree kept in place         partial      +9.5    n/a      +7.7     0        n/a   19,894    3,296
+   114 range_indexer tree kept, 1.25 GHz        partial      -2.2    n/a      -23.2    0        n/a   n/a       n/a
+   115 range_indexer root out of region, 1.25   partial      +19.5   n/a      +8.1     0        n/a   19,260    3,332
+   116 range_indexer reset entry, 1.125         sign-off     +9.5    0        +7.7     0        0     19,894    3,296
+   117 lookup_bank   reset entry, 1.125         sign-off     +30.1   0        +8.7     0        0     20,812    4,194
+   118 lookup_bank   a1fb3a3 run, 1.125         sign-off     +30.1   0        +8.7     0        0     20,812    4,194
+   119 lookup_bank   a1fb3a3 run, 1.25          sign-off     +22.3   0        +10.8    0        0     20,759    4,198
+   120 range_indexer a1fb3a3 run, 1.125         sign-off     +9.5    0        +7.7     0        0     19,894    3,296
+   121 range_indexer a1fb3a3 run, 1.25          sign-off     +19.5   0        +8.1     0        0     19,260    3,332
+   122 lookup_bank   a1fb3a3 run, 1.125 ECO     sign-off     +30.1   0        +6.4     0        0     20,836    4,198
+   123 lookup_bank   a1fb3a3 run, 1.25 ECO      stopped      n/a     n/a      n/a      n/a      n/a   20,796    4,203
+   124 range_indexer bench start, 1.25 GHz      gatesim only n/a     n/a      n/a      n/a      n/a   19,260    3,332
+   125 lookup_bank   2.2 whole run, 1.125       sign-off     +30.1   0        +8.7     0        0     20,812    4,194
+   126 lookup_bank   2.2 whole run, 1.25        sign-off     +22.3   0        +10.8    0        0     20,759    4,198
+   127 range_indexer 2.2 whole run, 1.125       sign-off     +9.5    0        +7.7     0        0     19,894    3,296
+   128 range_indexer 2.2 whole run, 1.25        sign-off     +19.5   0        +8.1     0        0     19,260    3,332
+   129 lookup_bank   2.2 whole run, 1.125 ECO   sign-off     +30.1   0        +6.4     0        0     20,836    4,198
+   130 lookup_bank   2.2 whole run, 1.25 ECO    sign-off     +22.3   0        +10.7    0        0     20,796    4,203
+   131 range_indexer 2.2 whole run, 1.125 ECO   sign-off     +9.5    0        +7.7     0        0     19,894    3,296
+   132 range_indexer 2.2 whole run, 1.25 ECO    sign-off     +19.5   0        +8.1     0        0     19,260    3,332
+   133 range_indexer ECO frozen start, fourth   frozen only  n/a     n/a      n/a      n/a      n/a   19,894    3,296
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -177,4 +203,13 @@ run 107 tried the ``[frozen]`` start once more on its layouts, with the
 same command 1.6d and the same refusal (same record, section 6). Run 62's
 setup and hold are the flow's, and its partial sign-off passed slack. A
 "timing" row gives the flow's own extraction at SS and its hold at FF. A "partial" row gives the sign-off command's slack
-from ``--only slack,electrical,clocks`` and the flow's hold at FF.
+from ``--only slack,electrical,clocks`` and the flow's hold at FF. Runs 108 to 133, the reset entry
+at a clock edge and release 2.2, are in `21_reset_entry.rst`. Run 108's
+setup is the flow's own extraction after routing, where it was stopped;
+rows 109 to 115 give the sign-off command's setup and hold from ``--only
+slack,electrical``. Runs 116 and 117 failed (crossings and levels; gate-level
+simulation), runs 118 to 123 were a whole ``make signoff`` of commit a1fb3a3
+that passed all but the 1.25 GHz top (run 121, gate-level simulation) and was
+stopped in run 123, run 124 ran gate-level simulation alone, and runs 125 to
+132 are the whole ``make signoff`` of commit 330e1bd that releases 2.2. Run
+133 tried the ``[frozen]`` start on the base top's DEF once more.

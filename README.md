@@ -26,41 +26,42 @@ in two rows and the merge in the spine between them, is in
 | 1.1 | be7b837 | Estimates from the extraction rules, no noise cures, hold repair on fresh routes with delay cells, chains by clock gate, the top's tree balanced at SS and FF, threshold swap after routing: the top from 32,281 to 20,195 placed cells, the bank from 52.6% to 51.6% utilization |
 | 2.0 | 397b832 | A 1.25 GHz speed grade of the base revision at the same outlines, pins and behaviour, with its period set once in the constraints; the bank's chains by clock gate; port buffers at their pins; the placer's detoured buffer chains gathered into their fences; the ECO's paths held at their margin by SLVT base cells; a stand-in measure of power and IR drop on the routed layouts (the flow and layouts are those of 09bf14c) |
 | 2.1 | 015d143 | The testbench clocked at the period that it is given, so the sign-off command judges the 1.25 GHz grade's power and IR drop; the grade's ECO revision; the routed repair pads only the hold ends that miss its margin, and the top's scan inputs keep 10 ps of shift hold; power by group; the stand-in measure retired (the flow and layouts are those of c423b15) |
+| 2.2 | 330e1bd | Reset entry at a clock edge: each reset synchronizer takes assertion through its two flops, `ev_ready`, `hit_valid` and `reg_ack` come from flops alone, the reset pins are timed from the ideal clock edge, the tops' clock trees keep their cells at most 100 um apart and in place, and a root buffer is taken out of a placement region; the bench fails on any output change between clock edges; the banks' layouts are unchanged |
 
 The repository holds no tags. Every release builds from its commit.
-Release 2.1's flow and design are those of commit c423b15, and the commits
-after it change documents and records alone. Its release run, one
-`make signoff SIGNOFF_JOBS=14` of commit 015d143 from a clean checkout with
-nothing pulled in, on a machine that had built nothing of the project
-before, ran from 06:44 to 09:08 UTC on 25 December 2026 (143 minutes) and
-ended with `make signoff: PASS`, exit status 0: all eight configurations
-`SIGNOFF PASS` (runs 99 to 106) and all 22 measures passed
-(`runs/20_release_2_1.rst`, section 6).
+Release 2.2's flow and design are those of commit 330e1bd, and the commits
+after it change documents and records alone. Its sign-off run, one
+`make signoff SIGNOFF_JOBS=14` of commit 330e1bd in the working build, ran
+from 13:02 to 15:25 UTC on 25 December 2026 (143 minutes) and ended with
+`make signoff: PASS`, exit status 0: all eight configurations
+`SIGNOFF PASS` and all 22 measures passed (runs 125 to 132 in
+`runs/index.rst`, record `runs/21_reset_entry.rst`, section 4). Every layout in that build was made
+from the committed files on a machine that had built nothing of the project
+before that day: the banks' from an empty build folder at 10:58 by the flow of
+commit a1fb3a3, whose bank inputs are those of 330e1bd, and the tops again by the
+flow of 330e1bd, which gave them byte for byte as before. Release 2.1's release run, of commit
+015d143 from a clean checkout, passed all eight configurations and all 22
+measures in 143 minutes (runs 99 to 106, `runs/20_release_2_1.rst`,
+section 6).
 
 ## Status
 
-The figures below come from the release run of commit 015d143 (runs 99 to
-106 in `runs/index.rst`, record `runs/20_release_2_1.rst`, section 6),
-which rebuilt every layout from the committed files. Each of its figures
-equals that of the whole sign-off run of the same configuration made
-before it in the working build on layouts of the flow of commit c423b15
-(runs 84 to 91), whose run numbers the table gives. The 1.125 GHz bank
-layouts are byte for byte those of release 2.0, and so are both grades' bank and ECO bank layouts, since the changes of 2.1
-act only on the tops. Only a `SIGNOFF PASS` from the sign-off command counts
-as signed off.
+Release 2.2 is signed off: all eight configurations `SIGNOFF PASS` and all
+22 measures passed in one `make signoff` of commit 330e1bd (runs 125 to
+132, `runs/21_reset_entry.rst`, section 4). The banks' RTL and
+constraints are those of release 2.1, and every figure that the command records
+for them equals release 2.1's. Only a `SIGNOFF PASS` from the sign-off command
+counts as signed off.
 
-- 1.25 GHz grade, base revision: `SIGNOFF PASS lookup_bank_1250` (run 100,
-  28 passed) and `SIGNOFF PASS range_indexer_1250` (run 102, 29 passed), with
-  the command's own power and IR checks on the workload at 800 ps: bank
-  43.64 mW and 0.520% and 0.521% of drop (limit 0.6%), top 352.15 mW and
-  1.079% and 1.091% (limit 1.4%).
-- 1.25 GHz grade, ECO revision: `SIGNOFF PASS lookup_bank_1250_eco` (run
-  104, 29 passed, 48 cells added and none moved) and `SIGNOFF PASS
-  range_indexer_1250_eco` (run 106, 30 passed).
-- 1.125 GHz grade, base revision: `SIGNOFF PASS lookup_bank` (run 99, 28
-  passed) and `SIGNOFF PASS range_indexer` (run 101, 29 passed).
-- 1.125 GHz grade, ECO revision: `SIGNOFF PASS lookup_bank_eco` (run 103, 29
-  passed) and `SIGNOFF PASS range_indexer_eco` (run 105, 30 passed).
+- 1.125 GHz grade: `SIGNOFF PASS lookup_bank` (run 125, 28 passed),
+  `SIGNOFF PASS range_indexer` (run 127, 29 passed), `SIGNOFF PASS
+  lookup_bank_eco` (run 129, 29 passed, 30 cells added and none moved) and
+  `SIGNOFF PASS range_indexer_eco` (run 131, 30 passed).
+- 1.25 GHz grade: `SIGNOFF PASS lookup_bank_1250` (run 126, 28 passed),
+  `SIGNOFF PASS range_indexer_1250` (run 128, 29 passed), `SIGNOFF PASS
+  lookup_bank_1250_eco` (run 130, 29 passed, 48 cells added and none moved)
+  and `SIGNOFF PASS range_indexer_1250_eco` (run 132, 30 passed), with the
+  command's own power and IR checks on the workload at 800 ps.
 - The measures of both grades passed in the same run: figures, scan flush
   and clock report of both levels, flat timing, four-state check, hand-off
   views of all four revisions with their check, the ECO measures (ECO size,
@@ -68,56 +69,65 @@ as signed off.
   and four-state check of the revision), and power by group of all four
   sign-off runs of each grade.
 - `signoff/pending` is empty.
-- The CI command passed 13 of 13 on a clean clone of commit c423b15 with an
-  empty HOME (25.2 minutes with `CI_JOBS=4`, beside the sign-off runs), and
-  continuous integration passed on commit 015d143 in 20.4 minutes.
+- The CI command passed 13 of 13 on a clean clone of commit 330e1bd with an
+  empty HOME (16.8 minutes with `CI_JOBS=3`, beside the sign-off run).
 
-The targets of the requirements and of release 2.1 are listed below against
-release 2.0. Timing figures are the sign-off command's, with extracted
-parasitics, 5% OCV and the SRAMs' typical-only views derated by 10%, so every
-path through an SRAM is an estimate, as are power and IR drop.
+The targets of the requirements are listed below for release 2.2, against
+release 2.1 at 1.125 GHz. Timing figures are the sign-off command's, with
+extracted parasitics, 5% OCV and the SRAMs' typical-only views derated by
+10%, so every path through an SRAM is an estimate, as are power and IR drop.
 
-| Target | Required | 2.0 at 1.125 GHz (397b832) | 2.1 at 1.125 GHz | 2.1 ECO, 1.125 GHz | 2.1 at 1.25 GHz | 2.1 ECO, 1.25 GHz | Runs (2.1; the same in 99 to 106) |
+| Target | Required | 2.1 at 1.125 GHz (015d143) | 2.2 at 1.125 GHz | 2.2 ECO, 1.125 GHz | 2.2 at 1.25 GHz | 2.2 ECO, 1.25 GHz | Runs (2.2) |
 |---|---|---|---|---|---|---|---|
-| Core clock at SS with OCV | 889 ps; grade 800 ps | bank +30.1 ps, top +10.3 ps | bank +30.1 ps, top +11.1 ps | bank +30.1 ps, top +11.1 ps | bank +22.3 ps, top +20.8 ps | bank +22.3 ps, top +20.8 ps | 88, 89, 90, 91; 85, 86, 84, 87 |
-| Hold at FF | no violation | bank +8.7 ps, top +4.2 ps | bank +8.7 ps, top +9.6 ps | bank +6.4 ps, top +9.6 ps | bank +10.8 ps, top +8.9 ps | bank +10.7 ps, top +8.9 ps | same |
-| Flat timing, both levels | met | setup +20.6 ps, hold +9.1 ps | setup +20.6 ps, hold +9.1 ps | setup +20.5 ps, hold +6.5 ps | setup +20.0 ps, hold +9.6 ps | setup +8.3 ps, hold +9.6 ps | measures |
-| Event, hit and register links | 355 ps, 578 ps, 2.5 ns; grade 320 ps, 520 ps, 2.5 ns | met | met | met | met | met | 89, 91, 86, 87 |
-| Top routed register skew, SS, TT, FF | within the tree builder's 63 ps | 50.6, 32.6, 44.1 ps | 50.6, 32.6, 44.1 ps | same layout | 38.2, 27.7, 35.8 ps | same layout | clock report |
+| Core clock at SS with OCV | 889 ps; grade 800 ps | bank +30.1 ps, top +11.1 ps | bank +30.1 ps, top +9.5 ps | bank +30.1 ps, top +9.5 ps | bank +22.3 ps, top +19.5 ps | bank +22.3 ps, top +19.5 ps | 125, 127, 129, 131; 126, 128, 130, 132 |
+| Hold at FF | no violation | bank +8.7 ps, top +9.6 ps | bank +8.7 ps, top +7.7 ps | bank +6.4 ps, top +7.7 ps | bank +10.8 ps, top +8.1 ps | bank +10.7 ps, top +8.1 ps | same |
+| Flat timing, both levels | met | setup +20.6 ps, hold +9.1 ps | setup +20.6 ps, hold +8.8 ps | setup +20.5 ps, hold +6.5 ps | setup +20.0 ps, hold +8.5 ps | setup +8.3 ps, hold +8.5 ps | measures |
+| Event, hit and register links | 355 ps, 578 ps, 2.5 ns; grade 320 ps, 520 ps, 2.5 ns | met | met | met | met | met | 127, 131, 128, 132 |
+| Top routed register skew, SS, TT, FF | within the tree builder's 63 ps | 50.6, 32.6, 44.1 ps | 46.2, 31.4, 30.6 ps | same layout | 30.7, 27.0, 29.3 ps | same layout | clock report |
 | Outlines | 126.63 um square; 560.5 x 280.3 um | same | same | same | same | same | layout figures |
-| Bank utilization at 126.63 um | 52%; grade at most 55% | 51.3% (4,194.1 um2) | 51.3% (4,194.1 um2) | 51.3% (4,197.6 um2) | 51.3% (4,197.8 um2) | 51.3% (4,202.5 um2) | 88, 90, 85, 84 |
-| Placed cells, bank and top | reported by stage (`make LEVEL-cells`) | 20,812, 20,154 | 20,812, 20,094 | 20,836, 20,094 | 20,759, 19,818 | 20,796, 19,818 | layout figures |
-| SLVT share | at most 32% at each level | bank 0.5%, top 2.1% | bank 0.5%, top 2.1% | bank 0.7% | bank 0.9%, top 3.0% | bank 1.2% | layout counts |
-| Static IR drop | 0.5% bank, 1.5% top; grade 0.6%, 1.4% | 0.47%, 0.98% | 0.47%, 0.985% | 0.47%, 0.986% | 0.521%, 1.091% | 0.521%, 1.092% | as above |
-| Power (`power_mw`) | reported; grade at 1.25 GHz | bank 39.41 mW, top 317.70 mW | bank 39.43 mW, top 317.85 mW | bank 39.44 mW, top 317.93 mW | bank 43.64 mW, top 352.15 mW | bank 43.65 mW, top 352.23 mW | as above |
-| Clock network power | reported by group (`make power-groups`) | bank 1.221 mW, top 1.466 mW | bank 1.222 mW, top 1.467 mW | bank 1.226 mW, top 1.467 mW | bank 1.252 mW, top 1.893 mW | bank 1.254 mW | as above |
+| Bank utilization at 126.63 um | 52%; grade at most 55% | 51.3% (4,194.1 um2) | 51.3% (4,194.1 um2) | 51.3% (4,197.6 um2) | 51.3% (4,197.8 um2) | 51.3% (4,202.5 um2) | 125, 129, 126, 130 |
+| Placed cells, bank and top | reported by stage (`make LEVEL-cells`) | 20,812, 20,094 | 20,812, 19,894 | 20,836, 19,894 | 20,759, 19,260 | 20,796, 19,260 | layout figures |
+| SLVT share | at most 32% at each level | bank 0.5%, top 2.1% | bank 0.5%, top 1.9% | bank 0.7% | bank 0.9%, top 3.6% | bank 1.2% | layout counts |
+| Static IR drop | 0.5% bank, 1.5% top; grade 0.6%, 1.4% | 0.47%, 0.985% | 0.47%, 0.985% | 0.47%, 0.986% | 0.521%, 1.091% | 0.521%, 1.091% | as above |
+| Power (`power_mw`) | reported; grade at 1.25 GHz | bank 39.43 mW, top 317.85 mW | bank 39.43 mW, top 317.89 mW | bank 39.44 mW, top 317.97 mW | bank 43.64 mW, top 351.95 mW | bank 43.65 mW, top 352.02 mW | as above |
+| Clock network power | reported by group (`make power-groups`) | bank 1.222 mW, top 1.467 mW | bank 1.222 mW, top 1.498 mW | bank 1.226 mW, top 1.498 mW | bank 1.252 mW, top 1.715 mW | bank 1.254 mW, top 1.715 mW | as above |
 | Event to last hit, sustained rate | at most 16 cycles; one event per cycle | 14, 1.000 | 14, 1.000 | 14; 15 or 16 after forced cycles | 14, 1.000 | 14; 15 or 16 after forced cycles | bench |
-| ECO size | at most 300 cells added or moved per bank | | | 30 added, 0 moved (run 81) | | 48 added, 0 moved, 11 removed, 41 resized to SLVT | 84 |
-| Function | bench, coverage, mutants | 100%; 30 of 30 | 100%; 30 of 30 at both levels | 100%; 30 of 30 | 100%; 30 of 30 at both levels | 100%; 30 of 30 | 84 to 91, CI |
-| `signoff/pending` | empty | five rows | empty | empty | empty | empty | |
+| ECO size | at most 300 cells added or moved per bank | | | 30 added, 0 moved | | 48 added, 0 moved, 11 removed, 41 resized to SLVT | 129, 130, ECO measures |
+| Function | bench, coverage, mutants | 100%; 30 of 30 at both levels | 100%; 30 of 30 at both levels | 100%; 30 of 30 | 100%; 30 of 30 at both levels | 100%; 30 of 30 | 125 to 132, CI |
+| `signoff/pending` | empty | empty | empty | empty | empty | empty | |
 
 Standard cells' own power is the power of the clock, register and
-combinational groups. Release 2.0's top figures at 1.125 GHz (setup
-+10.3 ps, hold +4.2 ps) are mended in 2.1 (`runs/20_release_2_1.rst`,
-section 5). The grade's top draws more clock power per cycle than the
-1.125 GHz top, because its clock trunk ahead of the gates is deeper (same
-record, section 3).
+combinational groups. The tops' clock trees are new in 2.2
+(`runs/21_reset_entry.rst`, section 3): the 1.125 GHz top draws 2.1% more
+clock power than in release 2.1, and the 1.25 GHz top 9.4% less, so that
+its clock energy per cycle is now 3.0% above the 1.125 GHz top's, against
+16.6% in release 2.1. Release 2.1's figures for both grades are in
+`runs/20_release_2_1.rst`.
 
 ## Open
 
-- The 1.125 GHz key links into the banks (`lookup_key`, +11.1 ps at the top
-  against release 1.1's +16.9 ps) and the bank's 0.13 mW of clock power
-  above release 1.1 come from the bank's chains ordered by clock gate, and
-  are not mended: strip order costs about 750 hold cells a bank and broke the
+- The 1.125 GHz top's margins are +9.5 ps of setup, on the key link into
+  bank 6 (`lookup_key`), and +7.7 ps of hold, on `scan_in[32]` in shift at
+  FF, against release 2.1's +11.1 and +9.6 ps (runs 127 and 101). The key
+  links (release 1.1: +16.9 ps) and the bank's 0.13 mW of clock power above
+  release 1.1 come from the bank's chains ordered by clock gate, and are not
+  mended: strip order costs about 750 hold cells a bank and broke the
   1.25 GHz top's setup.
-- The 1.25 GHz top's deeper clock trunk is not changed (16.6% more clock
-  energy per cycle than the 1.125 GHz top).
-- The bench runs of the ECO tops took 40.2 and 46.3 s in all in the release
-  run, and the sign-off command noted both as over its 40 s; the other six
-  configurations took 30.2 to 37.3 s (runs 99 to 106). On the earlier
-  machine the runs took 46 to 77 s (runs 84 to 98; release 2.0: 54 to
-  57 s). The management clock of the bench runs at 5.001 ns, 200 ppm off
-  its nominal 5 ns, so that the crossings see every phase at 800 ps.
+- After power-up the top's outputs are undefined until the third edge of
+  their clock with the reset low, since no synchronizer flop has a reset
+  (interface datasheet, section 1); a gate-level run from a random start
+  showed `reg_ack` high until then (run 121).
+- The bench accepts a fall of the outputs at the fourth edge after a reset
+  pin falls, as the datasheet allows, but its two-state simulation cannot
+  produce that case. When a reset cuts an event off before its last beat,
+  the IDs of its earlier beats are checked for their shape alone, not
+  against the model.
+- The sign-off command noted the bench runs as over its 40 s in five of
+  runs 125 to 132 (43.4 to 63.5 s; the others 34.6 to 36.6 s), beside the
+  measures and, in runs 126 and 127, a CI run; in release 2.1's run they
+  took 30.2 to 46.3 s. The
+  management clock of the bench runs at 5.001 ns, 200 ppm off its nominal
+  5 ns, so that the crossings see every phase at 800 ps.
 - The ECO revision still awaits the customer's approval of its update
   latency.
 - Repeaters at the planned spacing of specification section 9.2 were not
@@ -125,9 +135,9 @@ record, section 3).
   the far banks met at both grades with the placer's own repeaters.
 - The sign-off command compares the ECO tops with a `[frozen]` start only by
   netlist, because it refuses the base top's final DEF, which the ECO top
-  copies (`frozen.start is the final layout itself`, runs 73, 92 and 107
-  with the command 1.6d). `make eco-top-unchanged` compares the DEF, netlist and
-  parasitics byte for byte in its place, at both grades.
+  copies (`frozen.start is the final layout itself`, runs 73, 92, 107 and
+  133 with the command 1.6d). `make eco-top-unchanged` compares the DEF,
+  netlist and parasitics byte for byte in its place, at both grades.
 - Mutants that the benches cannot see: the loss counter's reset (the counter
   clears whenever no update waits) and the scan input gates (scan_enable is
   low in every functional run); the scan flush covers the gates.
@@ -154,8 +164,8 @@ and scan check, the top's synthesis and the early sign-off of both levels.
 For the 1.25 GHz grade it runs the lock, design and bench checks of both
 levels at 800 ps, the bank's placement and early sign-off, and the top's
 synthesis and early sign-off. A clean clone with an empty HOME passed 13 of
-13 in 25.2 minutes at commit c423b15 with `CI_JOBS=4`, beside a whole
-sign-off run and the measures of the 1.125 GHz grade.
+13 in 16.8 minutes at commit 330e1bd with `CI_JOBS=3`, beside a whole
+sign-off run.
 
 Every target builds the 1.125 GHz grade in `build/`. With `GRADE=1250` the
 same targets build the 1.25 GHz grade in `build/grade_1250/` and sign it off
