@@ -57,12 +57,11 @@ are listed below.
         Each bank takes the core reset
    ==== =============================================== ===========================================
 
-A reset must be held low across at least two rising edges of its own clock to
-be sure of taking effect. A shorter pulse may be missed. The synchronizer
-flops have no reset, so after power-up the outputs of a domain are undefined
-until the third rising edge of its clock with the reset low. At power-up each
-reset must therefore be held low for at least three rising edges of its clock
-with the clock running.
+Each reset must be held low for at least three periods of its own clock. A
+shorter pulse is not allowed. The synchronizer flops have no reset, so after
+power-up the outputs of a domain are undefined until the third rising edge of
+its clock with the reset low. At power-up each reset must therefore be held
+low for at least three rising edges of its clock with the clock running.
 
 1.1 Core reset
 --------------

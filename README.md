@@ -117,6 +117,11 @@ its clock energy per cycle is now 3.0% above the 1.125 GHz top's, against
   their clock with the reset low, since no synchronizer flop has a reset
   (interface datasheet, section 1); a gate-level run from a random start
   showed `reg_ack` high until then (run 121).
+- A reset pulse that its synchronizer samples low at one edge alone lets
+  the top, which leaves reset before the banks take theirs, pass the banks'
+  old hit entries into later events. The interface datasheet's minimum pulse
+  width (section 1) rules such a pulse out; the RTL is not changed for it,
+  and the bench drives no pulse below that width.
 - The bench accepts a fall of the outputs at the fourth edge after a reset
   pin falls, as the datasheet allows, but its two-state simulation cannot
   produce that case. When a reset cuts an event off before its last beat,
