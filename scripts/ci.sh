@@ -82,6 +82,7 @@ layout=$!
 step top_function   make range_indexer-function JOBS=6
 step bank_function  make lookup_bank-function JOBS=6
 step grade_bench    make GRADE=1250 grade-bench JOBS=6
+step reset_request  make tb-reset-request-bad TB_THREADS=6
 
 wait $layout
 read -r layout_passed layout_failed layout_failures < "$LOGS/layout.count"

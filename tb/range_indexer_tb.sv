@@ -1728,6 +1728,23 @@ module range_indexer_tb;
                    phases.size(), completed, phase_list(phases)));
   endtask
 
+  // Core reset well after a bank write, whose offset then reads as cleared
+  // in every bank
+  task automatic reset_after_write(logic [15:0] address);
+    logic [15:0] target;
+    logic [31:0] value;
+    repeat (4) @(posedge mgmt_clk);
+    core_reset_pulse(5, 1'b0, 1'b0);
+    first_access();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      target = bank_base(bank) | {4'h0, address[11:0]};
+      read_register(target, value);
+      if (value !== model.model_read(target))
+        miss($sformatf("write of %04h completed before the core reset read back at %04h as %08h, not the cleared value",
+                       address, target, value));
+    end
+  endtask
+
   function automatic void report_resets();
     if (entry_pulses == 0 && mgmt_pulses == 0)
       return;
@@ -2194,6 +2211,12 @@ module range_indexer_tb;
     expect_credits(32'(credit_pool));
     expect_register(bank_base(5) + 16'h000F, 32'h0);
     expect_register(row_address(3, KIND_LIST, 1) + 16'd1, 32'h0, 1'b0);
+
+    // Writes completed well before the reset, to a flop table and an SRAM row
+    write_register(bank_base(6) + 16'h000B, 32'(make_pointer(5, 9)));
+    reset_after_write(bank_base(6) + 16'h000B);
+    write_row(3, KIND_LIST + 1, 7, list_word(3, 1, 7));
+    reset_after_write(row_address(3, KIND_LIST + 1, 7) + 16'd1);
 
     // Write raised just before the reset: it is performed after the
     // initialization, and events are sent in the first cycle ev_ready allows.

@@ -89,6 +89,14 @@ tb-period-bad: $(TB_BINARY)
 	grep "^BENCH" $(TB_BUILD)/logs/period_bad.log; \
 	grep -q "^BENCH FAIL core_clk period measured as" $(TB_BUILD)/logs/period_bad.log
 
+# The top's bench on a copy of the RTL listed in DIR/files.f
+define tb_copy_build
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module $(TB_TOP) -Mdir $(1)/verilator -o $(TB_TOP) -j $(TB_THREADS) \
+    $(TB_FILES) -f $(1)/files.f > $(1)/verilator.log 2>&1 \
+    || { tail -n 30 $(1)/verilator.log; exit 1; }
+endef
+
 # The reset runs must fail on a copy of the RTL in which each reset is
 # asserted asynchronously through its synchronizer and gates ev_ready,
 # hit_valid and reg_ack, so that these fall between clock edges.
@@ -111,10 +119,7 @@ $(ENTRY_BAD)/files.f: $(TB_RTL)
 	@printf "%s\n" $(filter-out $(ENTRY_BAD_FILES),$(TB_RTL)) $(addprefix $(ENTRY_BAD)/,$(notdir $(ENTRY_BAD_FILES))) > $@
 
 $(ENTRY_BAD_BINARY): $(ENTRY_BAD)/files.f $(TB_FILES)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	    --top-module $(TB_TOP) -Mdir $(ENTRY_BAD)/verilator -o $(TB_TOP) -j $(TB_THREADS) \
-	    $(TB_FILES) -f $(ENTRY_BAD)/files.f > $(ENTRY_BAD)/verilator.log 2>&1 \
-	    || { tail -n 30 $(ENTRY_BAD)/verilator.log; exit 1; }
+	$(call tb_copy_build,$(ENTRY_BAD))
 
 tb-reset-entry-bad: $(ENTRY_BAD_BINARY)
 	@failed=0; for run in core_reset mgmt_reset; do \
@@ -123,6 +128,30 @@ tb-reset-entry-bad: $(ENTRY_BAD_BINARY)
 	    grep -q "^BENCH FAIL .*changed between .*_clk edges" $(ENTRY_BAD)/$$run.log || failed=1; \
 	    ! grep -q "^BENCH PASS" $(ENTRY_BAD)/$$run.log || failed=1; \
 	done; exit $$failed
+
+# The core reset run must fail on a copy of the RTL in which the top's bank
+# requests reset high, so that every bank repeats the last register access
+# made before the reset once it has initialized.
+.PHONY: tb-reset-request-bad
+
+REQUEST_BAD        = $(TB_BUILD)/reset_request_bad
+REQUEST_BAD_BINARY = $(REQUEST_BAD)/verilator/$(TB_TOP)
+
+$(REQUEST_BAD)/files.f: rtl/top/reg_core.sv $(TB_RTL)
+	@mkdir -p $(REQUEST_BAD)
+	sed "s/bus_req   <= '0;/bus_req   <= '1;/" $< > $(REQUEST_BAD)/reg_core.sv
+	[ "$$(diff $< $(REQUEST_BAD)/reg_core.sv | grep -c '^>')" = 1 ]
+	grep -q "bus_req   <= '1;" $(REQUEST_BAD)/reg_core.sv
+	@printf "%s\n" $(filter-out $<,$(TB_RTL)) $(REQUEST_BAD)/reg_core.sv > $@
+
+$(REQUEST_BAD_BINARY): $(REQUEST_BAD)/files.f $(TB_FILES)
+	$(call tb_copy_build,$(REQUEST_BAD))
+
+tb-reset-request-bad: $(REQUEST_BAD_BINARY)
+	@$(REQUEST_BAD_BINARY) +test=core_reset +period_ns=$(TB_PERIOD) > $(REQUEST_BAD)/core_reset.log 2>&1; \
+	grep -m 3 "^BENCH FAIL" $(REQUEST_BAD)/core_reset.log; \
+	grep -q "^BENCH FAIL write of [0-9a-f]* completed before the core reset read back" $(REQUEST_BAD)/core_reset.log && \
+	! grep -q "^BENCH PASS" $(REQUEST_BAD)/core_reset.log
 
 # -----------------------------------------------------------------------------
 # Four-state simulator
