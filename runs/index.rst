@@ -165,6 +165,14 @@ Later runs are listed below.
    131 range_indexer 2.2 whole run, 1.125 ECO   sign-off     +9.5    0        +7.7     0        0     19,894    3,296
    132 range_indexer 2.2 whole run, 1.25 ECO    sign-off     +19.5   0        +8.1     0        0     19,260    3,332
    133 range_indexer ECO frozen start, fourth   frozen only  n/a     n/a      n/a      n/a      n/a   19,894    3,296
+   134 lookup_bank   bench check, 1.125         sign-off     +30.1   0        +8.7     0        0     20,812    4,194
+   135 lookup_bank   bench check, 1.25          sign-off     +22.3   0        +10.8    0        0     20,759    4,198
+   136 range_indexer bench check, 1.125         sign-off     +9.5    0        +7.7     0        0     19,894    3,296
+   137 range_indexer bench check, 1.25          sign-off     +19.5   0        +8.1     0        0     19,260    3,332
+   138 lookup_bank   bench check, 1.125 ECO     sign-off     +30.1   0        +6.4     0        0     20,836    4,198
+   139 lookup_bank   bench check, 1.25 ECO      sign-off     +22.3   0        +10.7    0        0     20,796    4,203
+   140 range_indexer bench check, 1.125 ECO     sign-off     +9.5    0        +7.7     0        0     19,894    3,296
+   141 range_indexer bench check, 1.25 ECO      sign-off     +19.5   0        +8.1     0        0     19,260    3,332
    === ============= ========================== ============ ======= ======== ======== ======== ===== ========= ============
 
 Run 9's setup figure is the flow's, with the scan enable left free so that
@@ -212,4 +220,7 @@ simulation), runs 118 to 123 were a whole ``make signoff`` of commit a1fb3a3
 that passed all but the 1.25 GHz top (run 121, gate-level simulation) and was
 stopped in run 123, run 124 ran gate-level simulation alone, and runs 125 to
 132 are the whole ``make signoff`` of commit 330e1bd that releases 2.2. Run
-133 tried the ``[frozen]`` start on the base top's DEF once more.
+133 tried the ``[frozen]`` start on the base top's DEF once more. Runs 134
+to 141 are the whole ``make signoff`` of commit 2221939, whose bench checks
+that a bank write completed before a core reset is lost in every bank, in
+`22_reset_request.rst`.

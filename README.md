@@ -29,8 +29,7 @@ in two rows and the merge in the spine between them, is in
 | 2.2 | 330e1bd | Reset entry at a clock edge: each reset synchronizer takes assertion through its two flops, `ev_ready`, `hit_valid` and `reg_ack` come from flops alone, the reset pins are timed from the ideal clock edge, the tops' clock trees keep their cells at most 100 um apart and in place, and a root buffer is taken out of a placement region; the bench fails on any output change between clock edges; the banks' layouts are unchanged |
 
 The repository holds no tags. Every release builds from its commit.
-Release 2.2's flow and design are those of commit 330e1bd, and the commits
-after it change documents and records alone. Its sign-off run, one
+Release 2.2's flow and design are those of commit 330e1bd. Its sign-off run, one
 `make signoff SIGNOFF_JOBS=14` of commit 330e1bd in the working build, ran
 from 13:02 to 15:25 UTC on 25 December 2026 (143 minutes) and ended with
 `make signoff: PASS`, exit status 0: all eight configurations
@@ -44,11 +43,23 @@ flow of 330e1bd, which gave them byte for byte as before. Release 2.1's release 
 measures in 143 minutes (runs 99 to 106, `runs/20_release_2_1.rst`,
 section 6).
 
+Commit 2221939 adds a check of the core reset to the bench and to CI, and
+the commits after it change documents and records alone. The whole
+sign-off was run again on that commit: one
+`make signoff SIGNOFF_JOBS=14` from 13:01 to 15:57 UTC on 26 December 2026
+(175 minutes) ended with `make signoff: PASS`, all eight configurations
+`SIGNOFF PASS` and all 22 measures passed, with every recorded figure equal
+to release 2.2's (runs 134 to 141, `runs/22_reset_request.rst`, section 2).
+Its layouts were built that day from an empty build folder on a machine that
+had built nothing of the project before.
+
 ## Status
 
 Release 2.2 is signed off: all eight configurations `SIGNOFF PASS` and all
 22 measures passed in one `make signoff` of commit 330e1bd (runs 125 to
-132, `runs/21_reset_entry.rst`, section 4). The banks' RTL and
+132, `runs/21_reset_entry.rst`, section 4), and again with the bench of
+commit 2221939 (runs 134 to 141), whose figures equal those below. The
+banks' RTL and
 constraints are those of release 2.1, and every figure that the command records
 for them equals release 2.1's. Only a `SIGNOFF PASS` from the sign-off command
 counts as signed off.
@@ -69,8 +80,12 @@ counts as signed off.
   and four-state check of the revision), and power by group of all four
   sign-off runs of each grade.
 - `signoff/pending` is empty.
-- The CI command passed 13 of 13 on a clean clone of commit 330e1bd with an
-  empty HOME (16.8 minutes with `CI_JOBS=3`, beside the sign-off run).
+- The core reset run checks that a bank write completed before a core reset
+  reads as cleared in every bank after it, and `make tb-reset-request-bad`,
+  which CI runs, sees that check fail on a copy of the RTL whose bank
+  requests reset high (`runs/22_reset_request.rst`, section 1).
+- The CI command passed 14 of 14 on a clean clone of commit 2221939 with an
+  empty HOME (22 minutes with `CI_JOBS=3`, beside the sign-off run).
 
 The targets of the requirements are listed below for release 2.2, against
 release 2.1 at 1.125 GHz. Timing figures are the sign-off command's, with
@@ -127,10 +142,10 @@ its clock energy per cycle is now 3.0% above the 1.125 GHz top's, against
   produce that case. When a reset cuts an event off before its last beat,
   the IDs of its earlier beats are checked for their shape alone, not
   against the model.
-- The sign-off command noted the bench runs as over its 40 s in five of
-  runs 125 to 132 (43.4 to 63.5 s; the others 34.6 to 36.6 s), beside the
-  measures and, in runs 126 and 127, a CI run; in release 2.1's run they
-  took 30.2 to 46.3 s. The
+- The sign-off command noted the bench runs as over its 40 s in seven of
+  runs 134 to 141 (40.4 to 63.5 s; the other 39.9 s), beside the measures
+  and, in runs 134 and 135, a CI run, and in five of runs 125 to 132 (43.4
+  to 63.5 s). The
   management clock of the bench runs at 5.001 ns, 200 ppm off its nominal
   5 ns, so that the crossings see every phase at 800 ps.
 - The ECO revision still awaits the customer's approval of its update
@@ -163,13 +178,15 @@ The test command that continuous integration runs is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, the bank's flow through global placement with its
+checks at both levels, the core reset run on a copy of the RTL whose bank
+requests reset high (which must fail), the bank's flow through global
+placement with its
 checks, the equivalence proof of that netlist against the RTL, the floorplan
 and scan check, the top's synthesis and the early sign-off of both levels.
 For the 1.25 GHz grade it runs the lock, design and bench checks of both
 levels at 800 ps, the bank's placement and early sign-off, and the top's
-synthesis and early sign-off. A clean clone with an empty HOME passed 13 of
-13 in 16.8 minutes at commit 330e1bd with `CI_JOBS=3`, beside a whole
+synthesis and early sign-off. A clean clone with an empty HOME passed 14 of
+14 in 22 minutes at commit 2221939 with `CI_JOBS=3`, beside a whole
 sign-off run.
 
 Every target builds the 1.125 GHz grade in `build/`. With `GRADE=1250` the
@@ -195,7 +212,7 @@ constraints, and take their core period from `constraints/core_period.sdc`
 | `make flat-timing` | both levels timed flat, each bank copy with its own parasitics; `flat-timing-bad` must fail |
 | `make power-groups` | power of each sign-off run of the grade by clock network, registers, combinational cells and macros, summed against the run's total; `power-groups-bad` must fail |
 | `make power-sources` | copies the top's bump feed points and its landings on the bank into the sign-off configurations |
-| `make tb`, `make tb-xcheck` | every testbench run in Verilator at the grade's period, with the crossing phases of each run; the four-state check (`tb-xcheck-bad` must fail); `tb-period-bad` must see the bench's period check fail; `tb-reset-entry-bad` must see the reset runs fail on a copy of the RTL whose resets gate the outputs between clock edges |
+| `make tb`, `make tb-xcheck` | every testbench run in Verilator at the grade's period, with the crossing phases of each run; the four-state check (`tb-xcheck-bad` must fail); `tb-period-bad` must see the bench's period check fail; `tb-reset-entry-bad` must see the reset runs fail on a copy of the RTL whose resets gate the outputs between clock edges; `tb-reset-request-bad` must see the core reset run fail on a copy whose bank requests reset high |
 | `make model` | the protocol models (outside CI) |
 
 `build/` is a link to a folder outside the checkout, made by hand. The
